@@ -342,8 +342,8 @@ module ct_slice
 
   track_t             track [ENTRIES];
   track_t             track_next [ENTRIES];
-  logic [ENTRIES-1:0] merge_open, recall_send, castout_send, response_send;
-  logic [ENTRIES-1:0] memory_want, memory_write, finish_want, silent;
+  logic [ENTRIES-1:0] merge_open;
+  logic [ENTRIES-1:0] silent;
   logic [1:0][ENTRIES-1:0] loss_pending, loss_waiting;
   logic [ENTRIES-1:0] answer_wait;
   logic [ENTRIES-1:0] state_late, merge_late;
@@ -903,7 +903,6 @@ module ct_slice
   logic [5:0]         host_sent_entry, device_sent_entry;
   logic [2:0]         host_sent_error, device_sent_error;
   logic               read_landed;
-  logic [ENTRIES-1:0] loss_first;
   logic               loss_side;
   event_t             pending, source_event;
   logic               pending_valid, pending_load, source_valid;
@@ -916,6 +915,7 @@ module ct_slice
     .clk         (clk),
     .reset       (reset),
     .kill        (1'b0),
+    .flush       (1'b0),
     .push        (mem_ack_valid),
     .push_data   (mem_ack_tag),
     .pop         (ack_take),
@@ -929,6 +929,7 @@ module ct_slice
     .clk         (clk),
     .reset       (reset),
     .kill        (1'b0),
+    .flush       (1'b0),
     .push        (read_landed),
     .push_data   (mem_rd_tag),
     .pop         (read_take),
@@ -939,21 +940,25 @@ module ct_slice
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // choose the next entry of a link loss a cycle ahead; a stale choice is harmless
+  // Scan every entry of both sides for link-loss work, one a cycle, and offer a pending one to
+  // the engine. The mark is checked again when the event runs, so a stale offer is harmless.
   logic       loss_ready;
   logic [5:0] loss_entry;
-
-  assign loss_first = first_of(loss_pending[SIDE_HOST] == '0 ? loss_pending[SIDE_DEVICE] : loss_pending[SIDE_HOST]);
+  logic [6:0] loss_scan;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       loss_ready <= 1'b0;
       loss_side  <= 1'b0;
       loss_entry <= '0;
-    end else begin
-      loss_ready <= loss_first != '0 && !loss_take;
-      loss_side  <= loss_pending[SIDE_HOST] == '0;
-      loss_entry <= index_of(loss_first);
+      loss_scan  <= '0;
+    end else if (!loss_ready) begin
+      loss_ready <= loss_pending[loss_scan[6]][loss_scan[5:0]];
+      loss_side  <= loss_scan[6];
+      loss_entry <= loss_scan[5:0];
+      loss_scan  <= loss_scan + 1'b1;
+    end else if (loss_take) begin
+      loss_ready <= 1'b0;
     end
   end
 
@@ -1044,8 +1049,8 @@ module ct_slice
   logic               old_live, old_waiting, old_side, old_silent;
   logic [2:0]         old_command;
   logic [1:0]         old_state;
-  logic               set_recall, clear_recall, set_castout_send, clear_castout_send;
-  logic               set_response, clear_response, set_memory, set_memory_write, set_finish;
+  logic               set_recall, set_castout_send;
+  logic               set_response, set_memory, set_memory_write, set_finish;
   logic               new_silent, castout_lost, castout_quiet, old_waiting_answer, waits_answer;
   logic               old_loss_pending;
   logic [1:0]         counted;
@@ -1174,11 +1179,8 @@ module ct_slice
     castout_lost        = record_old.castout_lost;
     castout_quiet       = record_old.castout_lost || down_now[!old_side];
     set_recall          = 1'b0;
-    clear_recall        = 1'b0;
     set_castout_send    = 1'b0;
-    clear_castout_send  = 1'b0;
     set_response        = 1'b0;
-    clear_response      = 1'b0;
     set_memory          = 1'b0;
     set_memory_write    = 1'b0;
     clear_merge         = 1'b0;
@@ -1333,12 +1335,10 @@ module ct_slice
             lost_device_pulse = counted == STATE_DO;
         end
         if (old_live && old_side != event_now.side) begin
-          clear_castout_send = 1'b1;
           castout_lost       = w.castout != CO_NONE;
           if (w.castout == CO_SEND)
             w.castout = CO_CLOSED;
           if (w.phase == PH_RECALL || w.phase == PH_GONE) begin
-            clear_recall = 1'b1;
             clear_merge  = 1'b1;
             if (w.castout == CO_NONE) begin
               w.status    = ST_LINK_ERROR;
@@ -1352,7 +1352,6 @@ module ct_slice
           end
         end else if (old_live) begin
           quiet          = 1'b1;
-          clear_response = 1'b1;
           if (w.phase == PH_RESPOND)
             step = advance(w, quiet);
           else
@@ -1467,18 +1466,9 @@ module ct_slice
   // ---------------------------------------------------------------------------------------------
   // Entry flags and work records
 
-  logic [ENTRIES-1:0] host_pick, device_pick, memory_pick, finish_pick;
-  logic               host_pick_recall, device_pick_recall;
-
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       merge_open    <= '0;
-      recall_send   <= '0;
-      castout_send  <= '0;
-      response_send <= '0;
-      memory_want   <= '0;
-      memory_write  <= '0;
-      finish_want   <= '0;
       silent        <= '0;
       loss_pending  <= '0;
       loss_waiting  <= '0;
@@ -1487,24 +1477,6 @@ module ct_slice
       for (int e = 0; e < ENTRIES; e++) begin
         // event engine
         if (event_onehot[e]) begin
-          if (set_recall)
-            recall_send[e] <= 1'b1;
-          if (clear_recall)
-            recall_send[e] <= 1'b0;
-          if (set_castout_send)
-            castout_send[e] <= 1'b1;
-          if (clear_castout_send)
-            castout_send[e] <= 1'b0;
-          if (set_response)
-            response_send[e] <= 1'b1;
-          if (clear_response)
-            response_send[e] <= 1'b0;
-          if (set_memory) begin
-            memory_want[e]  <= 1'b1;
-            memory_write[e] <= set_memory_write;
-          end
-          if (set_finish)
-            finish_want[e] <= 1'b1;
           if (new_silent)
             silent[e] <= 1'b1;
           if (clear_merge)
@@ -1513,28 +1485,6 @@ module ct_slice
             loss_pending[event_now.side][e] <= 1'b0;
           answer_wait[e] <= waits_answer;
         end
-
-        // picks
-        if (host_pick[e]) begin
-          if (track[e].side == SIDE_HOST)
-            response_send[e] <= 1'b0;
-          else if (host_pick_recall)
-            recall_send[e] <= 1'b0;
-          else
-            castout_send[e] <= 1'b0;
-        end
-        if (device_pick[e]) begin
-          if (track[e].side == SIDE_DEVICE)
-            response_send[e] <= 1'b0;
-          else if (device_pick_recall)
-            recall_send[e] <= 1'b0;
-          else
-            castout_send[e] <= 1'b0;
-        end
-        if (memory_pick[e])
-          memory_want[e] <= 1'b0;
-        if (finish_pick[e])
-          finish_want[e] <= 1'b0;
 
         // stage D
         if (merge_late[e])
@@ -1569,81 +1519,107 @@ module ct_slice
   end
 
   // ---------------------------------------------------------------------------------------------
-  // Pickers
+  // Work queues
 
-  logic [ENTRIES-1:0] want_host, want_device, want_finish;
-  logic               host_full, device_full;
-  logic               memory_idle, finish_idle;
-  logic [5:0]         host_pick_index, device_pick_index;
-  logic [1:0]         host_kind, device_kind;
-  logic               host_pick_own, device_pick_own;
-  logic               memory_pick_write;
-
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      want_host[e]   = track[e].live && (track[e].side == SIDE_DEVICE ? recall_send[e] || castout_send[e] : response_send[e]);
-      want_device[e] = track[e].live && (track[e].side == SIDE_HOST ? recall_send[e] || castout_send[e] : response_send[e]);
-      want_finish[e] = finish_want[e] && loss_pending[0][e] == 1'b0 && loss_pending[1][e] == 1'b0;
-    end
-  end
-
-  // Each picker takes the lowest wanting entry above its last pick, and starts again from entry 0
-  // after a cycle in which none is above it. A fixed order starved high entries under load. The
-  // pick is registered and acted on in the next cycle if the entry still wants it, to keep the
-  // 64-bit search off the flag updates; a picker has one pick in flight at a time.
-  logic [3:0][ENTRIES-1:0] pick_above, pick_want, pick_first, pick_held, pick_taken;
-  logic [3:0]              pick_enable;
-
-  assign pick_want   = {want_finish, memory_want, want_device, want_host};
-  assign pick_enable = {finish_idle, memory_idle, !device_full, !host_full};
+  // The engine queues each message for an output in the order it sets them, and queues nothing
+  // toward a side that is down. A loss flushes the queue toward the lost side, and the loss work
+  // of each entry then settles what the flushed messages would have done. An entry has at most a
+  // recall or a response and a castout answer queued toward one side, so 128 places never fill.
+  logic [1:0]      send_push, send_empty, send_full, output_full, send_issue;
+  logic [1:0][1:0] send_push_kind, send_kind;
+  logic [1:0][5:0] send_entry;
 
   always_comb begin
-    for (int picker = 0; picker < 4; picker++) begin
-      pick_first[picker] = pick_enable[picker] && pick_held[picker] == '0
-                         ? first_of(pick_want[picker] & pick_above[picker]) : '0;
-      pick_taken[picker] = pick_held[picker] & pick_want[picker];
+    for (int side = 0; side < 2; side++) begin
+      send_push[side]      = 1'b0;
+      send_push_kind[side] = KIND_RSP;
+      if (event_valid && !down_now[side]) begin
+        if (set_response && record_new.side == 1'(side)) begin
+          send_push[side] = 1'b1;
+        end else if ((set_recall || set_castout_send) && record_new.side != 1'(side)) begin
+          send_push[side]      = 1'b1;
+          send_push_kind[side] = set_recall ? KIND_RECALL : KIND_CASTOUT;
+        end
+      end
     end
   end
 
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset) begin
-      pick_above <= '1;
-      pick_held  <= '0;
-    end else begin
-      pick_held <= pick_first;
-      for (int picker = 0; picker < 4; picker++)
-        if (pick_first[picker] != '0)
-          pick_above[picker] <= ~(pick_first[picker] | (pick_first[picker] - 1'b1));
-        else if (pick_enable[picker] && pick_held[picker] == '0 && pick_want[picker] != '0)
-          pick_above[picker] <= '1;
-    end
+  for (genvar side = 0; side < 2; side++) begin : g_send
+    /* verilator lint_off PINCONNECTEMPTY */
+    ct_slice_queue #(.WIDTH(8), .DEPTH_LOG2(7)) messages (
+      .clk         (clk),
+      .reset       (reset),
+      .kill        (1'b0),
+      .flush       (loss[side]),
+      .push        (send_push[side]),
+      .push_data   ({event_now.entry, send_push_kind[side]}),
+      .pop         (send_issue[side]),
+      .empty       (send_empty[side]),
+      .full        (send_full[side]),
+      .head_data   ({send_entry[side], send_kind[side]}),
+      .head_killed ()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    assign send_issue[side] = !send_empty[side] && !output_full[side] && !loss[side];
+
+`ifndef SYNTHESIS
+    /* verilator lint_off SYNCASYNCNET */
+    always_ff @(posedge clk)
+      if (!reset && send_push[side] && send_full[side])
+        $fatal(1, "ct_slice: message queue %0d overflowed", side);
+    /* verilator lint_on SYNCASYNCNET */
+`endif
   end
 
-  assign host_pick   = pick_taken[0];
-  assign device_pick = pick_taken[1];
-  assign memory_pick = pick_taken[2];
-  assign finish_pick = pick_taken[3];
+  // Memory and finish work is queued the same way. Neither is ever cleared, and an entry has at
+  // most one of each queued.
+  logic       memory_empty, memory_full, memory_pop;
+  logic [5:0] memory_head_entry;
+  logic       memory_head_write;
+  logic       finish_empty, finish_full, finish_pop;
+  logic [5:0] finish_head_entry;
 
-  assign host_pick_index   = index_of(host_pick);
-  assign device_pick_index = index_of(device_pick);
+  /* verilator lint_off PINCONNECTEMPTY */
+  ct_slice_queue #(.WIDTH(7), .DEPTH_LOG2(6)) memory_jobs (
+    .clk         (clk),
+    .reset       (reset),
+    .kill        (1'b0),
+    .flush       (1'b0),
+    .push        (event_valid && set_memory),
+    .push_data   ({event_now.entry, set_memory_write}),
+    .pop         (memory_pop),
+    .empty       (memory_empty),
+    .full        (memory_full),
+    .head_data   ({memory_head_entry, memory_head_write}),
+    .head_killed ()
+  );
 
-  always_comb begin
-    host_pick_recall   = 1'b0;
-    device_pick_recall = 1'b0;
-    memory_pick_write  = 1'b0;
-    host_pick_own      = 1'b0;
-    device_pick_own    = 1'b0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      host_pick_own      |= host_pick[e] && track[e].side == SIDE_HOST;
-      device_pick_own    |= device_pick[e] && track[e].side == SIDE_DEVICE;
-      host_pick_recall   |= host_pick[e] && recall_send[e];
-      device_pick_recall |= device_pick[e] && recall_send[e];
-      memory_pick_write  |= memory_pick[e] && memory_write[e];
-    end
+  ct_slice_queue #(.WIDTH(6), .DEPTH_LOG2(6)) finish_jobs (
+    .clk         (clk),
+    .reset       (reset),
+    .kill        (1'b0),
+    .flush       (1'b0),
+    .push        (event_valid && set_finish),
+    .push_data   (event_now.entry),
+    .pop         (finish_pop),
+    .empty       (finish_empty),
+    .full        (finish_full),
+    .head_data   (finish_head_entry),
+    .head_killed ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+`ifndef SYNTHESIS
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk) begin
+    if (!reset && event_valid && set_memory && memory_full)
+      $fatal(1, "ct_slice: memory job queue overflowed");
+    if (!reset && event_valid && set_finish && finish_full)
+      $fatal(1, "ct_slice: finish queue overflowed");
   end
-
-  assign host_kind   = host_pick_own ? KIND_RSP : host_pick_recall ? KIND_RECALL : KIND_CASTOUT;
-  assign device_kind = device_pick_own ? KIND_RSP : device_pick_recall ? KIND_RECALL : KIND_CASTOUT;
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
   // free entry for stage D, chosen a cycle ahead
   logic [ENTRIES-1:0] free_now;
@@ -1714,10 +1690,10 @@ module ct_slice
   // ---------------------------------------------------------------------------------------------
   // Finish: fetch the line of a finished entry for stage Q
 
-  typedef enum logic [1:0] {FIN_IDLE, FIN_READ, FIN_DATA, FIN_READY} finish_phase_t;
+  typedef enum logic [2:0] {FIN_IDLE, FIN_CHECK, FIN_READ, FIN_DATA, FIN_READY} finish_phase_t;
   finish_phase_t finish_phase;
 
-  assign finish_idle                = finish_phase == FIN_IDLE;
+  assign finish_pop                 = finish_phase == FIN_IDLE && !finish_empty;
   assign context_request[1]         = finish_phase == FIN_READ;
   assign context_request_entry[1]   = fin_entry;
   assign fin_ready                  = finish_phase == FIN_READY;
@@ -1729,10 +1705,15 @@ module ct_slice
     end else
       case (finish_phase)
         FIN_IDLE:
-          if (|finish_pick) begin
-            finish_phase <= FIN_READ;
-            fin_entry    <= index_of(finish_pick);
+          if (finish_pop) begin
+            finish_phase <= FIN_CHECK;
+            fin_entry    <= finish_head_entry;
           end
+
+        // an entry whose link-loss work is still to run waits for it
+        FIN_CHECK:
+          if (!loss_pending[SIDE_HOST][fin_entry] && !loss_pending[SIDE_DEVICE][fin_entry])
+            finish_phase <= FIN_READ;
         FIN_READ:
           if (context_grant[1])
             finish_phase <= FIN_DATA;
@@ -1758,7 +1739,7 @@ module ct_slice
   logic          write_job_full, write_job_empty, write_job_pop;
   logic [5:0]    write_job_slot;
 
-  assign memory_idle              = memory_phase == MEM_IDLE && !write_job_full;
+  assign memory_pop               = memory_phase == MEM_IDLE && !write_job_full && !memory_empty;
   assign context_request[2]       = memory_phase == MEM_READ;
   assign context_request_entry[2] = memory_entry;
   assign mem_req_valid            = memory_phase == MEM_ISSUE;
@@ -1773,10 +1754,10 @@ module ct_slice
     end else
       case (memory_phase)
         MEM_IDLE:
-          if (|memory_pick) begin
-            memory_phase <= MEM_READ;
-            memory_entry <= index_of(memory_pick);
-            memory_is_write <= memory_pick_write;
+          if (memory_pop) begin
+            memory_phase    <= MEM_READ;
+            memory_entry    <= memory_head_entry;
+            memory_is_write <= memory_head_write;
           end
         MEM_READ:
           if (context_grant[2])
@@ -1799,6 +1780,7 @@ module ct_slice
     .clk         (clk),
     .reset       (reset),
     .kill        (1'b0),
+    .flush       (1'b0),
     .push        (mem_req_valid && mem_req_ready && memory_is_write),
     .push_data   (memory_entry),
     .pop         (write_job_pop),
@@ -1992,10 +1974,10 @@ module ct_slice
     .host_window_base    (host_window_base),
     .down                (down_now[SIDE_HOST]),
     .kill                (loss[SIDE_HOST]),
-    .issue               (|host_pick),
-    .issue_entry         (host_pick_index),
-    .issue_kind          (host_kind),
-    .issue_full          (host_full),
+    .issue               (send_issue[SIDE_HOST]),
+    .issue_entry         (send_entry[SIDE_HOST]),
+    .issue_kind          (send_kind[SIDE_HOST]),
+    .issue_full          (output_full[SIDE_HOST]),
     .answer_valid        (error_valid[SIDE_HOST]),
     .answer_ready        (error_ready[SIDE_HOST]),
     .answer_status       (error_status[SIDE_HOST]),
@@ -2037,10 +2019,10 @@ module ct_slice
     .host_window_base    (host_window_base),
     .down                (down_now[SIDE_DEVICE]),
     .kill                (loss[SIDE_DEVICE]),
-    .issue               (|device_pick),
-    .issue_entry         (device_pick_index),
-    .issue_kind          (device_kind),
-    .issue_full          (device_full),
+    .issue               (send_issue[SIDE_DEVICE]),
+    .issue_entry         (send_entry[SIDE_DEVICE]),
+    .issue_kind          (send_kind[SIDE_DEVICE]),
+    .issue_full          (output_full[SIDE_DEVICE]),
     .answer_valid        (error_valid[SIDE_DEVICE]),
     .answer_ready        (error_ready[SIDE_DEVICE]),
     .answer_status       (error_status[SIDE_DEVICE]),
@@ -2206,22 +2188,18 @@ module ct_slice
   // finish before the engine reaches them, in decisions that read the SRAM or a held entry, and in
   // the sweep.
   logic       finish_lost_host, finish_lost_device, read_lost_host, read_lost_device;
+  logic       loss_now;
   logic [1:0] read_state_raw;
 
   assign read_state_raw = held_hit ? held_state : sram_state;
 
   always_comb begin
-    finish_lost_host   = 1'b0;
-    finish_lost_device = 1'b0;
     // the engine counts the entry instead when it does its loss in this very cycle
-    for (int e = 0; e < ENTRIES; e++) begin
-      finish_lost_host   |= a_onehot[e] && loss_pending[SIDE_HOST][e]
-                         && !(event_onehot[e] && event_now.kind == EV_LOSS && event_now.side == SIDE_HOST);
-      finish_lost_device |= a_onehot[e] && loss_pending[SIDE_DEVICE][e]
-                         && !(event_onehot[e] && event_now.kind == EV_LOSS && event_now.side == SIDE_DEVICE);
-    end
-    finish_lost_host   = finish_lost_host && d_valid && d_op.fin && fin_state == STATE_HE;
-    finish_lost_device = finish_lost_device && d_valid && d_op.fin && fin_state == STATE_DO;
+    loss_now           = event_valid && event_now.kind == EV_LOSS && event_now.entry == d_op.entry;
+    finish_lost_host   = loss_pending[SIDE_HOST][d_op.entry] && !(loss_now && event_now.side == SIDE_HOST)
+                      && d_valid && d_op.fin && fin_state == STATE_HE;
+    finish_lost_device = loss_pending[SIDE_DEVICE][d_op.entry] && !(loss_now && event_now.side == SIDE_DEVICE)
+                      && d_valid && d_op.fin && fin_state == STATE_DO;
     read_lost_host     = act_live && down_now[SIDE_HOST] && read_state_raw == STATE_HE;
     read_lost_device   = act_live && down_now[SIDE_DEVICE] && read_state_raw == STATE_DO;
   end

@@ -86,6 +86,7 @@ module ct_slice_output
     .clk         (clk),
     .reset       (reset),
     .kill        (kill),
+    .flush       (1'b0),
     .push        (issue),
     .push_data   ({issue_entry, issue_kind}),
     .pop         (pop),

@@ -1,6 +1,7 @@
 // Slice descriptor queue
 
-// A kill marks every stored entry, so the reader can drop messages to a side that went down.
+// A kill marks every stored entry, so the reader can drop messages to a side that went down. A
+// flush empties the queue and wins over a push in the same cycle.
 module ct_slice_queue #(
   parameter int WIDTH = 8,
   parameter int DEPTH_LOG2 = 2
@@ -8,6 +9,7 @@ module ct_slice_queue #(
   input  logic             clk,
   input  logic             reset,
   input  logic             kill,
+  input  logic             flush,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -33,6 +35,8 @@ module ct_slice_queue #(
     if (reset) begin
       write_pointer <= '0;
       read_pointer  <= '0;
+    end else if (flush) begin
+      read_pointer <= write_pointer;
     end else begin
       if (push)
         write_pointer <= write_pointer + 1'b1;
