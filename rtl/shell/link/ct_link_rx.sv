@@ -167,6 +167,11 @@ module ct_link_rx
   logic         stage2_ack_ahead;
   logic [2:0]   stage2_credit_ahead;
 
+  // The header register serves the first stage, because it holds the flit with a kind that
+  // ended last, or the header of the packet whose last flit ended.
+  assign stage1_flit = header;
+  assign stage1_fits = packet_fits;
+
   // the address of a packet's first data flit, ready a cycle after its ring moves
   logic [8:0]   write_base_plus [3];
   logic [8:0]   data_address;
@@ -191,8 +196,6 @@ module ct_link_rx
       packet_fits    <= 1'b0;
       stage1_valid   <= 1'b0;
       stage1_event   <= EV_OTHER;
-      stage1_flit    <= '0;
-      stage1_fits    <= 1'b0;
       buffer_write   <= 1'b0;
       buffer_address <= '0;
       buffer_data    <= '0;
@@ -229,15 +232,11 @@ module ct_link_rx
           if (remaining == 4'd1) begin
             stage1_valid <= 1'b1;
             stage1_event <= EV_PACKET;
-            stage1_flit  <= header;
-            stage1_fits  <= packet_fits;
           end
         end else begin
           // Take every flit with a kind as a header into the wide registers, so their enables
           // wait for the word position only. No data flit follows a flit that is not a header.
           crc_expected   <= word;
-          stage1_flit    <= flit[125:34];
-          stage1_fits    <= class_has_room;
           header         <= flit[125:34];
           packet_fits    <= class_has_room;
           buffer_address <= 9'(BASE[0]);

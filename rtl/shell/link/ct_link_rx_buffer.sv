@@ -88,36 +88,51 @@ module ct_link_rx_buffer
   end
 
   // readers: a header, then the rest of the packet that its opcode gives
-  typedef enum logic [1:0] {R_IDLE, R_HEADER, R_BODY} reader_t;
+  typedef enum logic {R_HEADER, R_BODY} reader_t;
 
   reader_t    reader [3];
   logic [4:0] slot [3];
-  logic [8:0] slot_base [3];
-  logic [3:0] flit [3];
+  logic [8:0] next_slot_base [3];
+  logic [8:0] address [3];
+  logic [8:0] address_after [3];
   logic [3:0] left [3];
-  logic [1:0] queued [3];
   logic       pending [3];
   logic [1:0] turn;
 
-  // each class keeps two output entries, counting the read in flight
-  logic [2:0] wants;
-  logic [2:0] pop;
+  // Each class holds one flit for the core. A read lands in it a cycle later if the flit
+  // there has left by then, and is dropped otherwise, because the slot is freed only once
+  // the flit has landed and the same read can simply be issued again.
+  logic [128:0] head [3];
+  logic [2:0]   head_valid;
+  logic [2:0]   head_free, lands;
+  logic [2:0]   pop;
 
   always_comb begin
-    for (int c = 0; c < 3; c++)
-      wants[c] = 3'(queued[c]) + 3'(pending[c]) - 3'(pop[c]) <= 3'd1;
+    for (int c = 0; c < 3; c++) begin
+      // a message may only start while new messages are accepted
+      out_valid[c] = head_valid[c] && (in_message[c] || accept_new);
+      out_data[c]  = head[c][127:0];
+      out_last[c]  = head[c][128];
+      pop[c]       = out_valid[c] && out_ready[c];
+      head_free[c] = !head_valid[c] || pop[c];
+      lands[c]     = pending[c] && head_free[c];
+    end
   end
 
+  // A read without one in flight always lands. While a body flit lands, the next one is read
+  // ahead, and it is dropped if the core has not taken the flit before it.
   logic       issue;
   logic [1:0] issue_class;
-  logic [2:0] can_issue;
+  logic [2:0] can_issue, ahead;
 
   always_comb begin
-    for (int c = 0; c < 3; c++)
-      can_issue[c] = wants[c] &&
-                     ((reader[c] == R_IDLE && accept_new && link_alive &&
-                       committed[c] != consumed[c]) ||
-                      reader[c] == R_BODY);
+    for (int c = 0; c < 3; c++) begin
+      ahead[c]     = lands[c] && reader[c] == R_BODY && left[c] != 4'd1;
+      can_issue[c] = head_free[c] &&
+                     ((!pending[c] && (reader[c] == R_BODY ||
+                                       (accept_new && link_alive && committed[c] != consumed[c]))) ||
+                      ahead[c]);
+    end
     issue       = 1'b0;
     issue_class = turn;
     for (int step = 0; step < 3; step++) begin
@@ -138,107 +153,81 @@ module ct_link_rx_buffer
     read_address = '0;
     for (int c = 0; c < 3; c++)
       if (issue_class == 2'(c))
-        read_address = slot_base[c] + 9'(flit[c]);
+        read_address = ahead[c] ? address_after[c] : address[c];
   end
 
-  // output queues of two entries, written and read by pointer
-  logic [128:0] entry [3][2];
-  logic         write_pointer [3];
-  logic         read_pointer [3];
-
-  always_comb begin
-    for (int c = 0; c < 3; c++) begin
-      // a message may only start while new messages are accepted
-      out_valid[c] = queued[c] != 2'd0 && (in_message[c] || accept_new);
-      out_data[c]  = entry[c][read_pointer[c]][127:0];
-      out_last[c]  = entry[c][read_pointer[c]][128];
-      pop[c]       = out_valid[c] && out_ready[c];
-    end
-  end
-
-  // entries need no reset: a queue with no count shows none of them
+  // the held flits need no reset: a class without a valid flit shows none
   always_ff @(posedge core_clk) begin
     for (int c = 0; c < 3; c++)
-      if (pending[c])
-        entry[c][write_pointer[c]] <= read_data;
+      if (lands[c])
+        head[c] <= read_data;
   end
 
   always_ff @(posedge core_clk or posedge core_half_reset) begin
     if (core_half_reset) begin
-      turn          <= '0;
+      turn       <= '0;
+      head_valid <= '0;
       for (int c = 0; c < 3; c++) begin
-        reader[c]        <= R_IDLE;
-        slot[c]          <= '0;
-        slot_base[c]     <= 9'(BASE[c]);
-        flit[c]          <= '0;
-        left[c]          <= '0;
-        queued[c]        <= '0;
-        pending[c]       <= 1'b0;
-        consumed[c]      <= '0;
-        consumed_gray[c] <= '0;
-        in_message[c]    <= 1'b0;
-        write_pointer[c] <= 1'b0;
-        read_pointer[c]  <= 1'b0;
+        reader[c]         <= R_HEADER;
+        slot[c]           <= '0;
+        next_slot_base[c] <= 9'(BASE[c] + STRIDE[c]);
+        address[c]        <= 9'(BASE[c]);
+        address_after[c]  <= 9'(BASE[c] + 1);
+        left[c]           <= '0;
+        pending[c]        <= 1'b0;
+        consumed[c]       <= '0;
+        consumed_gray[c]  <= '0;
+        in_message[c]     <= 1'b0;
       end
     end else begin
       if (issue)
         turn <= (issue_class == 2'd2) ? 2'd0 : issue_class + 2'd1;
 
       for (int c = 0; c < 3; c++) begin
-        logic       arrive, finish;
-        logic [1:0] count;
+        logic finish;
 
-        arrive  = pending[c];
-        finish  = 1'b0;
+        finish     = 1'b0;
         pending[c] <= issue && issue_class == 2'(c);
 
-        // advance the reader
-        if (issue && issue_class == 2'(c)) begin
-          if (reader[c] == R_IDLE) begin
-            reader[c] <= R_HEADER;
+        // advance the reader by the flit that lands
+        if (lands[c]) begin
+          if (reader[c] == R_HEADER) begin
+            if (packet_flits(read_data[122:118], read_data[117:116]) == 4'd1) begin
+              finish = 1'b1;
+            end else begin
+              reader[c] <= R_BODY;
+              left[c]   <= packet_flits(read_data[122:118], read_data[117:116]) - 4'd1;
+            end
           end else begin
-            flit[c] <= flit[c] + 4'd1;
             left[c] <= left[c] - 4'd1;
             if (left[c] == 4'd1)
               finish = 1'b1;
           end
-        end
-        if (arrive && reader[c] == R_HEADER) begin
-          if (packet_flits(read_data[122:118], read_data[117:116]) == 4'd1) begin
-            finish = 1'b1;
-          end else begin
-            reader[c] <= R_BODY;
-            flit[c]   <= 4'd1;
-            left[c]   <= packet_flits(read_data[122:118], read_data[117:116]) - 4'd1;
-          end
+          address[c]       <= address_after[c];
+          address_after[c] <= address_after[c] + 9'd1;
         end
 
-        // the slot is free for the link once its last flit has been read
+        // the slot is free for the link once its last flit has landed
         if (finish) begin
-          reader[c]        <= R_IDLE;
-          flit[c]          <= '0;
+          reader[c]        <= R_HEADER;
           consumed[c]      <= consumed[c] + 6'd1;
           consumed_gray[c] <= to_gray6(consumed[c] + 6'd1);
+          address[c]       <= next_slot_base[c];
+          address_after[c] <= next_slot_base[c] + 9'd1;
           if (slot[c] == 5'(SLOTS[c] - 1)) begin
-            slot[c]      <= '0;
-            slot_base[c] <= 9'(BASE[c]);
+            slot[c]           <= '0;
+            next_slot_base[c] <= 9'(BASE[c] + STRIDE[c]);
           end else begin
-            slot[c]      <= slot[c] + 5'd1;
-            slot_base[c] <= slot_base[c] + 9'(STRIDE[c]);
+            slot[c]           <= slot[c] + 5'd1;
+            next_slot_base[c] <= (slot[c] == 5'(SLOTS[c] - 2)) ? 9'(BASE[c])
+                                                                : next_slot_base[c] + 9'(STRIDE[c]);
           end
         end
 
-        // queue the arriving flit and hand out the oldest
-        count = queued[c];
-        if (pop[c]) begin
-          read_pointer[c] <= !read_pointer[c];
-          count           = count - 2'd1;
-        end
-        if (arrive) begin
-          write_pointer[c] <= !write_pointer[c];
-          count            = count + 2'd1;
-        end
-        queued[c] <= count;
+        if (lands[c])
+          head_valid[c] <= 1'b1;
+        else if (pop[c])
+          head_valid[c] <= 1'b0;
 
         if (pop[c])
           in_message[c] <= !out_last[c];

@@ -127,30 +127,31 @@ module ct_link_train
   // eight ones. Data flits give at most 40 cycles of this between two headers, so 64 cycles
   // are taken as training.
   logic [6:0] training_cycles;
-  logic [7:0] eight_ones, periodic_q, periodic_qq;
-  logic [3:0] ones_high [8];
-  logic [3:0] ones_low [8];
+  logic [7:0] eight_ones, periodic_q;
+  logic [3:0] ones_sum [8];
+  logic       ones_restart;
 
-  // count the ones of each half window, then compare the sum, a cycle each
+  // Sum the ones of the nibbles entering over four cycles and judge the sum at local phase 0.
+  // While a lane is periodic those four nibbles are its whole pattern. A sum of 16 wraps to 0,
+  // which is not 8 either.
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       eight_ones      <= '0;
       periodic_q      <= '0;
-      periodic_qq     <= '0;
       training_cycles <= '0;
-      for (int lane = 0; lane < 8; lane++) begin
-        ones_high[lane] <= '0;
-        ones_low[lane]  <= '0;
-      end
+      ones_restart    <= 1'b0;
+      for (int lane = 0; lane < 8; lane++)
+        ones_sum[lane] <= '0;
     end else begin
+      ones_restart <= local_phase == 2'd3;
       for (int lane = 0; lane < 8; lane++) begin
-        ones_high[lane]  <= 4'($countones(window[lane][15:8]));
-        ones_low[lane]   <= 4'($countones(window[lane][7:0]));
-        eight_ones[lane] <= ones_high[lane] + ones_low[lane] == 4'd8;
+        ones_sum[lane] <= (ones_restart ? 4'd0 : ones_sum[lane]) +
+                          4'($countones(history[lane][0]));
+        if (ones_restart)
+          eight_ones[lane] <= ones_sum[lane] == 4'd8;
       end
-      periodic_q  <= periodic;
-      periodic_qq <= periodic_q;
-      if (!(&periodic_qq && &eight_ones))
+      periodic_q <= periodic;
+      if (!(&periodic_q && &eight_ones))
         training_cycles <= '0;
       else if (!training_cycles[6])
         training_cycles <= training_cycles + 7'd1;
@@ -210,7 +211,14 @@ module ct_link_train
   logic [6:0]  best_start;
   logic [7:0]  best_length;
 
-  assign run_now = (tap == 7'd0) ? '0 : run[lane_index];
+  // At tap 0 only the fields that decide a run are cleared; the others are then never used.
+  always_comb begin
+    run_now = run[lane_index];
+    if (tap == 7'd0) begin
+      run_now.active      = 1'b0;
+      run_now.best_length = '0;
+    end
+  end
 
   // five cycles a lane: read, compare, count, keep the best, centre
   logic [2:0]  evaluate_step;

@@ -81,7 +81,6 @@ module ct_link_tx
   logic          body_last;
   logic [8:0]    body_address;
   logic [31:0]   data_crc;
-  logic [127:0]  fold_data;
   logic [31:0]   fold_term_high, fold_term_low;
   logic          fold_loaded, fold_high, fold_low;
   logic          finishing, finished;
@@ -104,14 +103,12 @@ module ct_link_tx
     end
   end
 
-  // A ring of two registers between the dual-clock buffer and the store logic. An empty entry
-  // copies the buffer output every cycle and counts it once the buffer shows it valid, so no
-  // wide enable waits for the buffer or the store logic. A taken entry is free a cycle later.
-  logic [128:0] entry [2];
-  logic [1:0]   entry_valid;
-  logic         read_pointer, write_pointer;
-  logic         beat_valid;
+  // One register between the dual-clock buffer and the store logic. While empty it copies the
+  // buffer output every cycle and counts it once the buffer shows it valid, so no wide enable
+  // waits for the buffer or the store logic. The store takes at most a beat every other
+  // cycle after a header, which is the rate at which the register refills.
   logic [128:0] beat;
+  logic         beat_valid;
   logic         beat_wanted;
 
   // a body flit is written at most every other cycle, while the previous one folds
@@ -124,44 +121,37 @@ module ct_link_tx
     endcase
   end
 
-  assign beat         = entry[read_pointer];
-  assign beat_valid   = entry_valid[read_pointer];
   assign take         = beat_valid && beat_wanted;
-  assign source_ready = !entry_valid[write_pointer];
+  assign source_ready = !beat_valid;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      entry[0]      <= '0;
-      entry[1]      <= '0;
-      entry_valid   <= '0;
-      read_pointer  <= 1'b0;
-      write_pointer <= 1'b0;
+      beat       <= '0;
+      beat_valid <= 1'b0;
     end else begin
-      for (int index = 0; index < 2; index++)
-        if (!entry_valid[index] && write_pointer == 1'(index))
-          entry[index] <= source_data;
-
-      if (source_valid && source_ready) begin
-        entry_valid[write_pointer] <= 1'b1;
-        write_pointer              <= !write_pointer;
-      end
-      if (take) begin
-        entry_valid[read_pointer] <= 1'b0;
-        read_pointer              <= !read_pointer;
-      end
+      if (!beat_valid)
+        beat <= source_data;
+      if (source_valid && source_ready)
+        beat_valid <= 1'b1;
+      else if (take)
+        beat_valid <= 1'b0;
     end
   end
 
   // Fold each body flit into the zero-based CRC of the packet body, half a flit a cycle. The
-  // data's own terms are formed a cycle ahead, so the loop through data_crc is one small matrix.
+  // upper half is taken with the flit and the lower half from the RAM write data a cycle later.
+  // The data's own terms are formed a cycle ahead, so the loop through data_crc is one small
+  // matrix.
+  logic [63:0] fold_half;
+
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       fold_term_high <= '0;
       fold_term_low  <= '0;
       data_crc       <= '0;
     end else begin
-      fold_term_high <= apply_matrix(ADVANCE_DOUBLE, fold_data[127:96]);
-      fold_term_low  <= apply_matrix(ADVANCE_WORD, fold_data[95:64]);
+      fold_term_high <= apply_matrix(ADVANCE_DOUBLE, fold_half[63:32]);
+      fold_term_low  <= apply_matrix(ADVANCE_WORD, fold_half[31:0]);
       if (finished)
         data_crc <= '0;
       else if (fold_high || fold_low)
@@ -183,7 +173,7 @@ module ct_link_tx
       body_left         <= '0;
       body_last         <= 1'b0;
       body_address      <= '0;
-      fold_data         <= '0;
+      fold_half         <= '0;
       fold_loaded       <= 1'b0;
       fold_high         <= 1'b0;
       fold_low          <= 1'b0;
@@ -196,8 +186,9 @@ module ct_link_tx
       ram_write_data    <= '0;
     end else begin
       ram_write   <= 1'b0;
-      fold_data   <= {fold_data[63:0], 64'b0};
       fold_loaded <= 1'b0;
+      if (fold_loaded)
+        fold_half <= ram_write_data[63:0];
       fold_high   <= fold_loaded;
       fold_low    <= fold_high;
       finished    <= finishing;
@@ -232,7 +223,7 @@ module ct_link_tx
           if (!fold_loaded) begin
             ram_write_address <= body_address;
             ram_write_data    <= beat[127:0];
-            fold_data         <= beat[127:0];
+            fold_half         <= beat[127:64];
           end
           if (take) begin
             ram_write         <= 1'b1;
@@ -253,7 +244,7 @@ module ct_link_tx
             ram_write         <= 1'b1;
             ram_write_address <= body_address;
             ram_write_data    <= '0;
-            fold_data         <= '0;
+            fold_half         <= '0;
             body_address      <= body_address + 9'd1;
             body_left         <= body_left - 4'd1;
             body_last         <= body_left == 4'd2;
@@ -630,12 +621,9 @@ module ct_link_tx
   end
 
   // Send in three register stages. The CRC of the first three words runs a cycle behind the
-  // words, so each word's term of the step can come from a flop. The CRC is then advanced over
-  // the body of either length, and the last stage picks the one the flit needs and adds the
-  // stored part to it.
-  localparam logic [31:0] INIT_TERM = apply_matrix(ADVANCE_WORD, CRC_INIT);
-
-  logic [31:0] word_term, crc_acc;
+  // words, from the first word register. The CRC is then advanced over the body of either
+  // length, and the last stage picks the one the flit needs and adds the stored part to it.
+  logic [31:0] crc_acc;
   logic [31:0] crc_line [2];
   logic [31:0] crc_masked [2];
   logic [31:0] crc_plain;
@@ -651,7 +639,6 @@ module ct_link_tx
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      word_term    <= '0;
       crc_acc      <= '0;
       crc_line     <= '{'0, '0};
       crc_masked   <= '{'0, '0};
@@ -670,9 +657,7 @@ module ct_link_tx
       word_phase   <= '0;
       word_kind    <= F_TRAINING;
     end else begin
-      word_term <= apply_matrix(ADVANCE_WORD, flit_now[127:96]);
-      crc_acc   <= at_phase1 ? INIT_TERM ^ word_term
-                             : apply_matrix(ADVANCE_WORD, crc_acc) ^ word_term;
+      crc_acc <= apply_matrix(ADVANCE_WORD, (at_phase1 ? CRC_INIT : crc_acc) ^ first_word);
 
       // advance the two halves of the state apart, to halve the depth; they meet at the end
       crc_line[0]   <= apply_matrix(ADVANCE_LINE, {16'b0, crc_acc[15:0]});

@@ -16,7 +16,7 @@ LINK_ECP5_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 # the replay buffer's block RAM is a DP16KD when SYNTHESIS is defined, as Yosys defines it
 LINK_YOSYS_CELLS := read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v
 
-.PHONY: link-lint link-smoke link-ooc link-phy-pnr
+.PHONY: link-lint link-smoke link-ooc link-ooc-seeds link-phy-pnr
 
 link-lint:
 	mkdir -p $(LINK_BUILD)
@@ -36,16 +36,31 @@ $(LINK_BUILD)/smoke/Vlink_smoke_tb: $(filter-out rtl/shell/link/ct_link.sv,$(LIN
 	verilator --binary --timing --timescale 1ps/1ps -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module link_smoke_tb --Mdir $(LINK_BUILD)/smoke -o Vlink_smoke_tb $^
 
-link-ooc:
-	mkdir -p $(LINK_BUILD)/ooc
-	TMPDIR=/tmp yosys -q -l $(LINK_BUILD)/ooc/synth.log -p "$(LINK_YOSYS_CELLS); \
+# Synthesize once, then place and route on LINK_SEED (make link-ooc) or on seeds 1 to 4
+# (make -j3 link-ooc-seeds)
+LINK_OOC  := $(LINK_BUILD)/ooc
+LINK_SEED ?= 1
+
+$(LINK_OOC)/ct_link_layer.json: $(filter-out rtl/shell/link/ct_link.sv,$(LINK_SV)) $(LINK_RAM_V)
+	mkdir -p $(LINK_OOC)
+	TMPDIR=/tmp yosys -q -l $(LINK_OOC)/synth.log -p "$(LINK_YOSYS_CELLS); \
 	  read_verilog $(LINK_RAM_V); read_slang \
 	  $(filter-out rtl/shell/link/ct_link.sv,$(LINK_SV)) --top ct_link_layer; \
-	  synth_ecp5 -top ct_link_layer -json $(LINK_BUILD)/ooc/ct_link_layer.json; stat"
-	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --seed 1 \
-	  --json $(LINK_BUILD)/ooc/ct_link_layer.json --pre-pack rtl/shell/link/link_ooc.py \
-	  --report $(LINK_BUILD)/ooc/report.json -l $(LINK_BUILD)/ooc/pnr.log
-	python3 rtl/shell/link/link_ooc_check.py $(LINK_BUILD)/ooc/report.json
+	  synth_ecp5 -top ct_link_layer -json $@.tmp; stat"
+	mv $@.tmp $@
+	grep -E '^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_DPR16X4|TRELLIS_FF)$$' $(LINK_OOC)/synth.log | tail -4
+
+link-ooc: link-ooc-seed-$(LINK_SEED)
+
+link-ooc-seeds: link-ooc-seed-1 link-ooc-seed-2 link-ooc-seed-3 link-ooc-seed-4
+
+link-ooc-seed-%: $(LINK_OOC)/ct_link_layer.json
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --seed $* \
+	  --json $< --pre-pack rtl/shell/link/link_ooc.py \
+	  --report $(LINK_OOC)/report-$*.json -l $(LINK_OOC)/pnr-$*.log > /dev/null 2>&1 \
+	  || { tail -20 $(LINK_OOC)/pnr-$*.log; exit 1; }
+	@echo "link-ooc: seed $*"
+	python3 rtl/shell/link/link_ooc_check.py $(LINK_OOC)/report-$*.json
 
 # Place and route one ct_link on bank 6 pins with its primitives, as a check of the gearing
 link-phy-pnr:
