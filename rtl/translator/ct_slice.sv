@@ -661,7 +661,7 @@ module ct_slice
 
   logic [ENTRIES-1:0] alloc_onehot;
   logic [5:0]         alloc_index;
-  logic               d_alloc;
+  logic               d_alloc, d_cmd;
   logic [ENTRIES-1:0] same_line;
   logic [ENTRIES-1:0] m_live, m_held, m_wb_head, m_req_head, m_wb_tail, m_req_tail, a_onehot;
   logic [1:0]         sram_state;
@@ -687,7 +687,7 @@ module ct_slice
   // compare with every entry, and with the entry that stage D writes now
   always_comb begin
     for (int e = 0; e < ENTRIES; e++)
-      if (d_alloc && alloc_onehot[e])
+      if (d_cmd && alloc_onehot[e])
         same_line[e] = d_op.line[18:2] == c_op.line[18:2];
       else
         same_line[e] = track[e].index == c_op.line[18:2];
@@ -716,7 +716,7 @@ module ct_slice
   logic [1:0]         waiter_side, waiter_silent;
   logic [1:0][2:0]    waiter_command;
   logic [5:0]         wake_next, wake_index;
-  logic               d_cmd, act_merge, act_queue, act_live, act_wake, act_retire;
+  logic               act_merge, act_queue, act_live, act_wake, act_retire;
   logic               decide_side_now;
   verdict_t           verdict;
   logic               list_empty;
@@ -761,6 +761,15 @@ module ct_slice
     wake_silent  = waiter_silent[wb_head_hit];
     wake_command = waiter_command[wb_head_hit];
   end
+
+`ifndef SYNTHESIS
+  // at most one held entry of a line may match, or their states would be merged
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk)
+    if (!reset && d_valid && $countones(m_held) > 1)
+      $fatal(1, "ct_slice: %0d held entries match line 0x%05x", $countones(m_held), d_op.line);
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
   // A held entry wins over the SRAM. A command that meets a live entry is merged or queued and
   // needs no state, so the live entry's state feeds only the report.
@@ -809,6 +818,9 @@ module ct_slice
   assign act_wake   = d_valid && d_op.fin && (wb_head_hit || req_head_hit);
   assign act_retire = d_valid && d_op.fin && !act_wake;
   assign d_alloc    = act_live || act_queue;
+
+  // Every command in D writes the picked free entry, so the merge decision stays off the tracker
+  // write. A merged command leaves it with no flag set, which is still free, and the pick moves on.
   assign d_release  = act_merge;
   assign freed_wake = act_wake;
 
@@ -1434,7 +1446,10 @@ module ct_slice
         n.state = state_late_value;
       if (head_late_valid && head_late_entry == 6'(e))
         n.head = 1'b1;
-      if (d_alloc && alloc_onehot[e]) begin
+      // a new live entry takes over the state of a held match, which stops matching
+      if (act_live && m_held[e])
+        n.held = 1'b0;
+      if (d_cmd && alloc_onehot[e]) begin
         n.live    = act_live;
         n.waiting = act_queue;
         n.held    = 1'b0;
@@ -1489,11 +1504,11 @@ module ct_slice
         // stage D
         if (merge_late[e])
           merge_open[e] <= 1'b1;
-        if ((d_alloc && alloc_onehot[e]) || (act_wake && wake_onehot[e]))
+        if ((d_cmd && alloc_onehot[e]) || (act_wake && wake_onehot[e]))
           answer_wait[e] <= 1'b0;
         if (merge_late[e])
           answer_wait[e] <= 1'b1;
-        if (d_alloc && alloc_onehot[e]) begin
+        if (d_cmd && alloc_onehot[e]) begin
           merge_open[e]   <= 1'b0;
           silent[e]       <= 1'b0;
           loss_pending[0][e] <= 1'b0;
@@ -1633,7 +1648,7 @@ module ct_slice
   always_ff @(posedge clk or posedge reset) begin
     if (reset)
       alloc_onehot <= '0;
-    else if (d_alloc || alloc_onehot == '0)
+    else if (d_cmd || alloc_onehot == '0)
       alloc_onehot <= first_of(free_now & ~alloc_onehot);
   end
 

@@ -34,6 +34,8 @@ read from the stage Q issue brought the final version back to 58 to 61 MHz over 
 | 7 | link-loss pick and all other picks registered | 13,475 | not kept | 7,046 | 22 | 56.95 | stage Q issue, sweep read, EBR address |
 | 8 | sweep read decoupled from the stage Q issue | 13,192 | 14,088 | 7,046 | 22 | 63.57 | waiter fields, verdict, 64 merge flags |
 | 9 | merge flag from one registered recall bit | 13,149 | 14,045 | 6,983 | 22 | 58.42 | entry state mux, link-loss step, flag writes |
+| 10 | work queues instead of pickers, loss scan | 10,519 | 11,199 | 6,155 | 22 | 66.88 | stage D reductions, allocation, next compare |
+| 11 | every command in D writes the picked entry, held-match rule | 10,376 | 11,056 | 6,155 | 22 | 74.65 | engine record step |
 
 Run 9 is the delivered RTL. Seeds 2 and 3 on the same netlist give 61.46 and 57.96 MHz, so the
 difference between runs 8 and 9 is mostly placement. The critical path of run 9 (seed 1):
@@ -56,7 +58,7 @@ Run 4's critical path, for comparison, was 14.88 ns through the free-entry carry
 8's was 15.73 ns from `m_req_head` through the waiter reductions and the verdict to the merge
 flags.
 
-## What failed or went unchecked
+## What failed or went unchecked in the first pass
 
 - The 67 MHz target is not met by the delivered version (best 61.46 MHz over seeds 1 to 3).
   The core clock of 50 MHz is met with 8 to 11 ns of slack out of context. The next step is to
@@ -67,3 +69,56 @@ flags.
   waiter-list fields, the want flags), about 2,000 the pickers and stage D's reductions, and
   the rest datapath (line buffer write mux, output streams, sweep). No run went below 11,600.
 - Only seed 1 was run for runs 1 to 8. No run was made with the slice inside the full design.
+
+## Second pass: work queues
+
+Run 9's slice was too large for the whole device to route (see the first whole-design record),
+so the second pass went after area first. A word-level count of the netlist (Yosys `proc`,
+`flatten`, `opt`, then cells weighted by width and grouped by source line) showed the four
+round-robin pickers, their 64-bit want vectors and their one-hot encoders as the largest block
+after the tracker itself, about 2,100 LUTs. Run 10 replaces them with queues. The event engine
+pushes each output message, memory command and finish into a queue as it sets it, so the queues
+hold the work in the order the engine decided it. Nothing is queued toward a side that is down,
+and a loss flushes the queue toward the lost side, whose entries the loss work settles anyway,
+so the recall, response and castout-answer flags went too. The link-loss search became a
+counter that scans both sides' marks one entry a cycle. The queues are 128 places toward each
+side (an entry has at most a recall or a response and a castout answer queued toward a side)
+and 64 for memory and finish work, and each has an overflow assertion in simulation.
+
+Run 10 then met 67 MHz on two of four seeds (66.88, 69.12, 65.12 and 69.57 MHz). Seeds 2 and 3
+failed in the ordering loop: the merge decision fed the allocation write of all 64 entries and
+from there the next compare. Run 11 lets every command in D write the picked free entry, merged
+or not. A merged command leaves it with no flag set, so it stays free and the pick moves on,
+and the merge decision no longer reaches the tracker write. Run 11 also builds the held-match
+rule of model finding F4, which the first pass left out: when D allocates a live entry from a
+held match, that held entry stops matching.
+
+| Seed | Run 10 (MHz) | Run 11 (MHz) |
+|---|---|---|
+| 1 | 66.88 | 74.65 |
+| 2 | 69.12 | 71.42 |
+| 3 | 65.12 | 70.74 |
+| 4 | 69.57 | 72.05 |
+
+```
+Info: 	          TRELLIS_FF:    6155/  83640     7%
+Info: 	        TRELLIS_COMB:   11056/  83640    13%
+Info: Max frequency for clock 'clk': 74.65 MHz (PASS at 67.00 MHz)
+```
+
+Run 11's worst path on seed 1 is in the event engine (the record forward, the step, the new
+record), no longer in the ordering loop.
+
+A simulation assertion now stops the run when more than one held entry matches a command in D.
+In this RTL the finish path takes five cycles, so retirements are at least five cycles apart
+and at most one entry is held at a time. The assertion was seen to fail on a copy of the slice
+with a 60-cycle hold and no held-match rule (every slice test list stopped with "2 held entries
+match line ..."), and the same copy with the rule gave no such stop.
+
+`make slicever-regress` on run 11's RTL: 15 of 17 lists pass, and linkloss-1 and linkloss-2
+fail 4 of their 92 runs on the lost-line count, as they did at commit `97724d7` (4 of 92 there
+too, in other runs). `make slice-smoke` and `make slicever-smoke` pass.
+
+Still open: the slice is 10,376 LUT4 against the 7,000 of the budget table. The largest parts
+left are the per-entry tracker fields with their compare (about 4,500 LUTs), stage D's 64-way
+reductions and the line buffer and output data paths.
