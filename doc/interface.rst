@@ -365,6 +365,25 @@ Event Recorded when                                Slice, entry       Status fie
 11    Trigger                                      0, cause           0
 ===== ============================================ ================== =======================
 
+Entries are in time order. Entries with the same time are in the order of their sources in the
+table below, and a source gives at most one entry a cycle. The trigger entry is the last entry
+of the trace.
+
+===== ============================================ ====================
+Order Source                                       Events
+===== ============================================ ====================
+0, 1  Response or recall leaving the merge, toward 2, 3
+      the host, toward the device
+2..5  Slice 0 to slice 3                           5, 6, 7
+6, 7  Recall answer from the host, from the device 4
+8, 9  Command from the host, from the device       1
+10,11 Host link, partition link                    8, 9
+12    Commanded resets                             10
+===== ============================================ ====================
+
+Because responses come ahead of commands, a response is never paired with a command taken in
+its own cycle.
+
 Histograms
 ----------
 
@@ -401,7 +420,9 @@ These rules let you recompute every count from the frozen trace:
   the allocations (event 6 with kind 0 or 1) and subtracts the retirements (event 7) and the
   wakes (event 6 with kind 3, because the entry that passed the line frees in that cycle) traced
   before cycle ``t``. A sample is taken for every cycle from time 0 up to, but not including, the
-  time of the trigger entry.
+  time of the trigger entry. The SLICE_OCCUPANCY value at the arm holds for the start of capture
+  only when no command is decided between the read and the end of the 1,024-cycle clear, so arm
+  the trace while the slices are idle and start traffic after the clear.
 * A latency runs from a command's event 1 to the event 2 of its response. Responses to one side
   on one line are paired with that side's commands on the line in order. A response is counted
   only when its command was taken after capture started and its opcode is in one of the seven

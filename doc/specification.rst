@@ -64,7 +64,8 @@ Link replay buffer                512 flits x 128 bits, used as 51 slots of 10 f
 Link receive buffer               512 x 129 bits (flit and last flag), 464 flits used       4
 SDRAM write data store            512 x 64 bits at the core side = 32 lines                 2
 SDRAM read data queue             512 x 72 bits (two words, slice and tag) = 32 lines       2
-Trace buffer                      4,096 entries x 72 bits                                   16
+Trace buffer                      4,096 entries x 72 bits, two banks of 2,048 (even and     16
+                                  odd entries)
 Occupancy histograms              4 slices x 128 x 32 bits (65 bins used)                   4
 Latency histograms                2 sides x 1,024 x 32 bits (host 4 x 256, device 3 x 256   4
                                   bins used)
@@ -73,9 +74,13 @@ Bridge FIFOs                      512 x 32 bits, one each way                   
 ================================= ========================================================= ===
 
 The latency start times are not in the budget, so trace capture takes 28 EBR against 24 and the
-design 138 EBR (66.3%). The smaller queues are distributed RAM: the link's transmit speed buffer
-(16 x 129 bits), the SDRAM command queue (16 commands), its write crossing (32 x 64 bits, two
-lines) and its acknowledge queue (8 entries).
+design 138 EBR (66.3%). The four occupancy histograms take a block each although they use 65 of
+its 512 words, because each needs its own read and write port in every cycle. The device
+latency histogram uses 768 of its 1,024 words, and the start times need the full 32-bit time
+because a latency has no upper bound. The smaller queues are distributed RAM: the trace's record
+queue (16 records of 381 bits), the link's transmit speed buffer (16 x 129 bits), the SDRAM
+command queue (16 commands), its write crossing (32 x 64 bits, two lines) and its acknowledge
+queue (8 entries).
 
 The tracker has 64 entries per slice, 8 of which are reserved for the WB class. A REQ command is
 accepted only while more than 8 entries are free, so the write-back reserve holds 8 castouts,
@@ -1838,25 +1843,69 @@ The trace entry format, the events and the histograms are given in the interface
 sections *Trace* and *Histograms*. This section gives how they are captured.
 
 Arming clears the trace index, the histograms and the latency start times, and capture starts
-after the clear. The trace writes at most one entry a cycle. Each of its 17
-event sources (two command headers, two recall answers, two response streams, four decide ports,
-four retire ports, two link changes and the commanded resets) holds one event until it is
-written, and the sources are served round-robin, starting after the source written last. An
-event that arrives while its source still holds one is lost. In the cycle of a trigger the trace
-stops capturing and the histograms stop counting. The events already held are written, then the
-trigger entry, and then the trace is frozen. The trigger cause is the lowest-numbered one present
-in the trigger cycle.
+after the clear. The trace has 13 event sources, listed in the interface document with their
+order. Each slice has one source for its decide and retire ports, because a slice reports one
+stage D operation a cycle. The events of one core cycle are registered together with the time
+and pushed as one record into a queue of 16 records. The queue is held in distributed RAM with
+one column for each source, so a record takes room only in the columns of the sources that
+fired. The drain takes the oldest record and writes its events in source order, two a cycle.
+The trace buffer is two banks of 2,048 x 72 bits, even entries in one and odd entries in the
+other, so the two events of a cycle go to consecutive entries in different banks. A record with
+``n`` events holds the drain for ``ceil(n / 2)`` cycles, and a cycle with no event pushes no
+record.
+
+An event is lost only when its cycle's record finds the queue full, and then every event of
+that cycle is lost and TRACE_STATUS bit 3 is set. A decision and a retirement of one slice in
+the same cycle would share one source. The retirement is then lost and bit 3 is set too, which
+a correct slice never causes. In the cycle of a trigger the trace stops capturing and the
+histograms stop counting. The events of that cycle are still recorded. The queue drains, the
+trigger entry is written after the last event, and then the trace is frozen. The freeze comes at
+least four cycles after the trigger, so the latency update of a response in the trigger cycle is
+written before any histogram read. The trigger cause is the lowest-numbered one present in the
+trigger cycle.
+
+Capture rate
+~~~~~~~~~~~~
+
+The trace writes two events a cycle, so it keeps up with any traffic that puts at most two
+events in each core cycle, for any length of time. A cycle with more events holds the drain for
+longer than it takes to arrive, and the 16 records absorb the difference. Run on the trace alone,
+bursts of 30 cycles with 3 or 4 events each, 23 cycles with 6 events and 18 cycles with 11 events
+are taken whole, and one cycle more loses events. The sources can give at most 13 events in a
+cycle (two response streams, four slices, two recall answers, two command streams, two links and
+the resets).
+
+At the required 2.5 M line transfers a second, a command arrives every 20 core cycles on
+average. A command gives at most six events (command, decision, recall, recall answer, response,
+retirement), so full-rate traffic gives at most 0.3 events a cycle, and its events fall into
+different cycles of the command's lifetime. In the top-level histogram test at full rate the
+trace took 0.34 events a cycle on average, at most 4 in one cycle and 12 in any 10 cycles, and
+at most 2 records waited. The trace unit test runs random traffic of 1.2 events a cycle over
+every source for 1,500 cycles, two events in every cycle for 1,800 cycles and bursts of 11
+events a cycle for 18 cycles without a loss, and it checks that a burst of 40 such cycles is
+reported as lost.
+
+Trace histograms
+~~~~~~~~~~~~~~~~
 
 Command latency is measured where trace events 1 and 2 are taken: from the cycle in which the
 router takes a command header to the cycle in which its response header leaves the merge. The
 start time and the class are kept per side in a table of 1,024 entries indexed by the tag, and
 arming clears the table. A response is counted when its tag's entry is valid and its class is
 known. This relies on an agent never reusing a tag before the command's response has arrived. A
-command that the device adapter answers never reaches the table.
+command that the device adapter answers never reaches the table. The latency update takes four
+cycles: the start time is read, the latency is registered, the bin is read and the count is
+written.
+
+A slice changes its occupancy one cycle after stage D and reports the decision or retirement two
+cycles after it. The trace therefore samples each slice's occupancy two cycles late, so the
+sample of cycle ``t`` holds exactly the allocations, wakes and retirements traced before
+``t``. No sample is taken in the trigger cycle.
 
 Each histogram update is a read-modify-write of a 32-bit count that saturates. A count written
 in one cycle is passed straight to an update of the same bin in the next cycle, because the
-block RAM's read in that cycle returns undefined data.
+block RAM's read in that cycle returns undefined data. The clear at the arm writes zero through
+the same adder.
 
 Verification
 ------------

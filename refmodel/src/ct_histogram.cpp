@@ -26,6 +26,19 @@ int latency_class(int side, int opcode) {
   return -1;
 }
 
+// place of an event among the events of one cycle, which the trace writes in this order
+static int source_rank(const TraceEvent& e) {
+  switch (e.event) {
+    case 2: case 3: return 0 + e.side;
+    case 5: case 6: case 7: return 2 + e.slice;
+    case 4: return 6 + e.side;
+    case 1: return 8 + e.side;
+    case 8: case 9: return 10 + e.side;
+    case 10: return 12;
+  }
+  return 13;
+}
+
 Histograms::Histograms() : words_(kHistogramWords, 0) {
   reporter_ = [](const std::string& text) { printf("%s\n", text.c_str()); };
 }
@@ -64,6 +77,10 @@ int Histograms::event(const TraceEvent& e) {
                              "event that the histograms counted");
   if (!events_.empty() && e.time < events_.back().time)
     return fail(std::string(text) + ": time goes backwards");
+  // one event per source and cycle, in source order
+  if (!events_.empty() && e.time == events_.back().time &&
+      source_rank(e) <= source_rank(events_.back()))
+    return fail(std::string(text) + ": out of source order within its cycle");
   events_.push_back(e);
   if (e.event == 11) return freeze(e.time);
   return 0;

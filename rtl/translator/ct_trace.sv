@@ -74,16 +74,28 @@ module ct_trace
   localparam logic [3:0] CAUSE_PROTOCOL = 4'd3;
   localparam logic [3:0] CAUSE_REGISTER = 4'd4;
 
-  localparam int SOURCES = 17;
+  // Sources in the order in which events of one cycle are written. Responses come ahead of
+  // commands, so a response never pairs with a command taken in its own cycle.
+  localparam int SOURCES      = 13;
+  localparam int SRC_RESPONSE = 0;   // host, device
+  localparam int SRC_SLICE    = 2;   // slices 0 to 3
+  localparam int SRC_ANSWER   = 6;   // host, device
+  localparam int SRC_COMMAND  = 8;   // host, device
+  localparam int SRC_LINK     = 10;  // host, device
+  localparam int SRC_RESET    = 12;
+
+  localparam int RECORDS_LOG2 = 4;
+  localparam int RECORDS      = 1 << RECORDS_LOG2;
   localparam int CLEAR_CYCLES = 1024;
 
-  typedef logic [70:0] event_t;
+  // entry bits 71 to 33; the wrapped bit and the time are added at the write
+  typedef logic [38:0] fields_t;
 
-  function automatic event_t make_event(input logic [3:0] code, input logic [1:0] slice,
-                                        input logic [5:0] entry, input logic [18:0] line,
-                                        input logic [4:0] opcode, input logic [1:0] status,
-                                        input logic side, input logic [31:0] stamp);
-    return {code, slice, entry, line, opcode, status, side, stamp};
+  function automatic fields_t make_fields(input logic [3:0] code, input logic [1:0] slice,
+                                          input logic [5:0] entry, input logic [18:0] line,
+                                          input logic [4:0] opcode, input logic [1:0] status,
+                                          input logic side);
+    return {code, slice, entry, line, opcode, status, side};
   endfunction
 
   // latency class of a command, 7 for none
@@ -106,19 +118,13 @@ module ct_trace
     end
   endfunction
 
-  // slice and entry of a recall tag
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [1:0] recall_slice(input logic [9:0] tag);
-    return tag[7:6];
-  endfunction
-
-  function automatic logic [5:0] recall_entry(input logic [9:0] tag);
-    return tag[5:0];
-  endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  function automatic logic [31:0] increment(input logic [31:0] count);
-    return &count ? count : count + 32'd1;
+  // saturating count; a clear writes zero through the same adder
+  function automatic logic [31:0] increment(input logic [31:0] count, input logic clear);
+    logic [31:0] base;
+    logic        up;
+    base = count & {32{~clear}};
+    up   = ~clear & ~(&base);
+    return base + 32'(up);
   endfunction
 
   // ---------------------------------------------------------------------------------------------
@@ -129,12 +135,12 @@ module ct_trace
 
   logic [9:0]  clear_address;
   logic [31:0] now;
-  logic        counting, capturing;
+  logic        counting, sampling, capturing;
   logic        host_down_before, device_down_before;
   logic        host_lost, device_lost;
   logic [3:0]  trigger_cause;
   logic        trigger;
-  logic        any_pending, trigger_written;
+  logic        trigger_written;
 
   assign counting  = state == ARMED;
   assign capturing = state == ARMED;
@@ -158,7 +164,8 @@ module ct_trace
       trigger_cause = 4'd0;
   end
 
-  assign trigger = counting & (trigger_cause != 4'd0);
+  assign trigger  = counting & (trigger_cause != 4'd0);
+  assign sampling = counting & ~trigger;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
@@ -207,9 +214,6 @@ module ct_trace
   // ---------------------------------------------------------------------------------------------
   // event sources
 
-  event_t [SOURCES-1:0] source_event;
-  logic   [SOURCES-1:0] source_valid;
-
   // track the first beat of each merged stream
   logic [1:0] response_in_message;
   logic [1:0] response_header_fire;
@@ -226,173 +230,352 @@ module ct_trace
     end
   end
 
+  // Only the bits that vary are kept for each source: the response and answer words hold
+  // {slice, entry, line, opcode, status}, with a recall flag on top for the response, the
+  // command word {slice, line, opcode, status}, the slice word {code, entry, line, opcode,
+  // status, side} with code 0 allocate, 1 landed and 2 retire.
+  typedef logic [34:0] response_word_t;
+  typedef logic [33:0] answer_word_t;
+  typedef logic [27:0] command_word_t;
+  typedef logic [34:0] slice_word_t;
+
+  logic [SOURCES-1:0]        source_valid;
+  response_word_t [1:0]      response_word;
+  answer_word_t   [1:0]      answer_word;
+  command_word_t  [1:0]      command_word;
+  slice_word_t    [3:0]      slice_word;
+  logic           [1:0]      link_word;
+  logic           [3:0]      slice_clash;
+
   always_comb begin
     source_valid = '0;
-    source_event = '0;
 
     for (int side = 0; side < 2; side++) begin
-      // commands entering the router
-      source_valid[side] = command_valid[side];
-      source_event[side] = make_event(EV_COMMAND, slice_of(hdr_line(command_header[side])), 6'd0,
-                                      hdr_line(command_header[side]), hdr_opcode(command_header[side]),
-                                      hdr_status(command_header[side]), 1'(side), now);
+      logic [7:0] response_place, answer_place;
+      response_place = 8'(hdr_tag(response_data[side]));
+      answer_place   = 8'(hdr_tag(answer_header[side]));
 
-      // recall answers, addressed by the recall tag
-      source_valid[2 + side] = answer_valid[side];
-      source_event[2 + side] = make_event(EV_ANSWER, recall_slice(hdr_tag(answer_header[side])),
-                                          recall_entry(hdr_tag(answer_header[side])), hdr_line(answer_header[side]),
-                                          hdr_opcode(answer_header[side]), hdr_status(answer_header[side]),
-                                          1'(side), now);
-
-      // responses and recalls leaving the merge
-      source_valid[4 + side] = response_header_fire[side];
+      // responses and recalls leaving the merge; a recall is placed by its tag
+      source_valid[SRC_RESPONSE + side] = response_header_fire[side];
       if (hdr_opcode(response_data[side]) == OP_RECALL)
-        source_event[4 + side] = make_event(EV_RECALL, recall_slice(hdr_tag(response_data[side])),
-                                            recall_entry(hdr_tag(response_data[side])), hdr_line(response_data[side]),
-                                            OP_RECALL, hdr_status(response_data[side]), 1'(side), now);
+        response_word[side] = {1'b1, response_place, hdr_line(response_data[side]),
+                               hdr_opcode(response_data[side]), hdr_status(response_data[side])};
       else
-        source_event[4 + side] = make_event(EV_RESPONSE, response_slice[side], 6'd0,
-                                            hdr_line(response_data[side]), hdr_opcode(response_data[side]),
-                                            hdr_status(response_data[side]), 1'(side), now);
+        response_word[side] = {1'b0, response_slice[side], 6'd0, hdr_line(response_data[side]),
+                               hdr_opcode(response_data[side]), hdr_status(response_data[side])};
+
+      // recall answers, placed by the recall tag
+      source_valid[SRC_ANSWER + side] = answer_valid[side];
+      answer_word[side] = {answer_place, hdr_line(answer_header[side]),
+                           hdr_opcode(answer_header[side]), hdr_status(answer_header[side])};
+
+      // commands entering the router
+      source_valid[SRC_COMMAND + side] = command_valid[side];
+      command_word[side] = {slice_of(hdr_line(command_header[side])), hdr_line(command_header[side]),
+                            hdr_opcode(command_header[side]), hdr_status(command_header[side])};
     end
 
-    // decisions and retirements of each slice
+    // A slice reports one stage D operation a cycle, so a decision and a retirement never
+    // meet. Should they, the retirement is lost and counted as a drop.
     for (int slice = 0; slice < 4; slice++) begin
-      source_valid[6 + slice] = decide_valid[slice];
-      source_event[6 + slice] = make_event(decide_kind[slice] == 2'd2 ? EV_LANDED : EV_ALLOCATE, 2'(slice),
-                                           decide_entry[slice], decide_line[slice], decide_opcode[slice],
-                                           decide_kind[slice], decide_side[slice], now);
-      source_valid[10 + slice] = retire_valid[slice];
-      source_event[10 + slice] = make_event(EV_RETIRE, 2'(slice), 6'd0, retire_line[slice], 5'd0,
-                                            retire_state[slice], 1'b0, now);
+      source_valid[SRC_SLICE + slice] = decide_valid[slice] | retire_valid[slice];
+      slice_clash[slice]              = decide_valid[slice] & retire_valid[slice];
+      if (decide_valid[slice])
+        slice_word[slice] = {decide_kind[slice] == 2'd2 ? 2'd1 : 2'd0, decide_entry[slice],
+                             decide_line[slice], decide_opcode[slice], decide_kind[slice],
+                             decide_side[slice]};
+      else
+        slice_word[slice] = {2'd2, 6'd0, retire_line[slice], 5'd0, retire_state[slice], 1'b0};
     end
 
-    // link changes
-    source_valid[14] = host_lost | (~host_down & host_down_before);
-    source_event[14] = make_event(host_lost ? EV_DOWN : EV_UP, 2'd0, 6'd0, 19'd0, 5'd0, 2'd0, 1'b0, now);
-    source_valid[15] = device_lost | (~device_down & device_down_before);
-    source_event[15] = make_event(device_lost ? EV_DOWN : EV_UP, 2'd0, 6'd0, 19'd0, 5'd0, 2'd0, 1'b1, now);
+    // link changes, 1 for up
+    source_valid[SRC_LINK]     = host_lost | (~host_down & host_down_before);
+    source_valid[SRC_LINK + 1] = device_lost | (~device_down & device_down_before);
+    link_word                  = {~device_down, ~host_down};
 
     // commanded resets
-    source_valid[16] = |reset_event;
-    source_event[16] = make_event(EV_RESET, 2'd0, {1'b0, reset_event}, 19'd0, 5'd0, 2'd0, 1'b0, now);
+    source_valid[SRC_RESET] = |reset_event;
   end
 
-  // hold each source's latest event until it is written
-  event_t [SOURCES-1:0] held_event;
-  logic   [SOURCES-1:0] held_valid;
-  logic   [SOURCES-1:0] written;
-  logic   [4:0]         pick;
-  logic                 pick_valid;
-  logic   [4:0]         last_pick;
-
-  // round robin, starting after the source written last
-  always_comb begin
-    pick       = 5'd0;
-    pick_valid = 1'b0;
-    for (int source = SOURCES - 1; source >= 0; source--) begin
-      if (held_valid[source] && 5'(source) > last_pick) begin
-        pick       = 5'(source);
-        pick_valid = 1'b1;
-      end
-    end
-    if (!pick_valid) begin
-      for (int source = SOURCES - 1; source >= 0; source--) begin
-        if (held_valid[source]) begin
-          pick       = 5'(source);
-          pick_valid = 1'b1;
-        end
-      end
-    end
-  end
-
-  assign any_pending = |held_valid;
-
-  always_comb begin
-    written = '0;
-    if (pick_valid)
-      written[pick] = 1'b1;
-  end
+  // register each cycle's events
+  logic [SOURCES-1:0]   capture_valid;
+  logic                 capture_clash;
+  response_word_t [1:0] capture_response;
+  answer_word_t   [1:0] capture_answer;
+  command_word_t  [1:0] capture_command;
+  slice_word_t    [3:0] capture_slice;
+  logic           [1:0] capture_link;
+  logic           [4:0] capture_reset;
+  logic           [31:0] capture_time;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      held_valid <= '0;
-      last_pick  <= 5'd0;
-      dropped    <= 1'b0;
-    end else if (arm) begin
-      held_valid <= '0;
-      dropped    <= 1'b0;
+      capture_valid <= '0;
+      capture_clash <= 1'b0;
     end else begin
-      if (pick_valid)
-        last_pick <= pick;
-      for (int source = 0; source < SOURCES; source++) begin
-        if (capturing && source_valid[source]) begin
-          held_valid[source] <= 1'b1;
-          if (held_valid[source] && !written[source])
-            dropped <= 1'b1;
-        end else if (written[source]) begin
-          held_valid[source] <= 1'b0;
-        end
-      end
+      capture_valid <= capturing ? source_valid : '0;
+      capture_clash <= capturing & (|slice_clash);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int source = 0; source < SOURCES; source++)
-      if (capturing && source_valid[source] && (!held_valid[source] || written[source]))
-        held_event[source] <= source_event[source];
+    capture_response <= response_word;
+    capture_answer   <= answer_word;
+    capture_command  <= command_word;
+    capture_slice    <= slice_word;
+    capture_link     <= link_word;
+    capture_reset    <= reset_event;
+    capture_time     <= now;
   end
 
   // ---------------------------------------------------------------------------------------------
-  // trace buffer
+  // record queue: one record per cycle with events, each source in its own column
 
-  logic        trace_write;
-  logic [11:0] write_index;
-  logic [71:0] trace_word;
+  logic [RECORDS_LOG2:0]   record_write, record_read;
+  logic                    records_empty, records_full;
+  logic                    record_push, record_pop, record_lost;
+  logic [RECORDS_LOG2-1:0] write_slot, read_slot;
+
+  assign write_slot    = record_write[RECORDS_LOG2-1:0];
+  assign read_slot     = record_read[RECORDS_LOG2-1:0];
+  assign records_empty = record_write == record_read;
+  assign records_full  = record_write == (record_read ^ (RECORDS_LOG2+1)'(RECORDS));
+  assign record_push   = (|capture_valid) & ~records_full;
+  assign record_lost   = (|capture_valid) & records_full;
+
+  logic [SOURCES-1:0] mask_store [RECORDS];
+  logic [31:0]        time_store [RECORDS];
+  logic [1:0]         link_store [RECORDS];
+  logic [4:0]         reset_store [RECORDS];
+
+  response_word_t [1:0] head_response;
+  answer_word_t   [1:0] head_answer;
+  command_word_t  [1:0] head_command;
+  slice_word_t    [3:0] head_slice;
+
+  // write only the columns of the sources that fired
+  always_ff @(posedge clk) begin
+    if (record_push) begin
+      mask_store[write_slot] <= capture_valid;
+      time_store[write_slot] <= capture_time;
+      if (capture_valid[SRC_LINK] | capture_valid[SRC_LINK + 1])
+        link_store[write_slot] <= capture_link;
+      if (capture_valid[SRC_RESET])
+        reset_store[write_slot] <= capture_reset;
+    end
+  end
+
+  for (genvar side = 0; side < 2; side++) begin : g_side_columns
+    response_word_t response_store [RECORDS];
+    answer_word_t   answer_store [RECORDS];
+    command_word_t  command_store [RECORDS];
+
+    always_ff @(posedge clk) begin
+      if (record_push && capture_valid[SRC_RESPONSE + side])
+        response_store[write_slot] <= capture_response[side];
+      if (record_push && capture_valid[SRC_ANSWER + side])
+        answer_store[write_slot] <= capture_answer[side];
+      if (record_push && capture_valid[SRC_COMMAND + side])
+        command_store[write_slot] <= capture_command[side];
+    end
+
+    assign head_response[side] = response_store[read_slot];
+    assign head_answer[side]   = answer_store[read_slot];
+    assign head_command[side]  = command_store[read_slot];
+  end
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_slice_columns
+    slice_word_t slice_store [RECORDS];
+
+    always_ff @(posedge clk)
+      if (record_push && capture_valid[SRC_SLICE + slice])
+        slice_store[write_slot] <= capture_slice[slice];
+
+    assign head_slice[slice] = slice_store[read_slot];
+  end
+
+  // rebuild the entry fields of the head record
+  fields_t [SOURCES-1:0] head_fields;
+  logic    [SOURCES-1:0] head_mask;
+  logic    [31:0]        head_time;
+
+  always_comb begin
+    head_mask = mask_store[read_slot];
+    head_time = time_store[read_slot];
+    for (int side = 0; side < 2; side++) begin
+      response_word_t response;
+      answer_word_t   answer;
+      command_word_t  command;
+      response = head_response[side];
+      answer   = head_answer[side];
+      command  = head_command[side];
+      head_fields[SRC_RESPONSE + side] = {response[34] ? EV_RECALL : EV_RESPONSE, response[33:0], 1'(side)};
+      head_fields[SRC_ANSWER + side]   = {EV_ANSWER, answer, 1'(side)};
+      head_fields[SRC_COMMAND + side]  = make_fields(EV_COMMAND, command[27:26], 6'd0, command[25:7],
+                                                    command[6:2], command[1:0], 1'(side));
+      head_fields[SRC_LINK + side]     = make_fields(link_store[read_slot][side] ? EV_UP : EV_DOWN, 2'd0,
+                                                    6'd0, 19'd0, 5'd0, 2'd0, 1'(side));
+    end
+    for (int slice = 0; slice < 4; slice++) begin
+      slice_word_t word;
+      word = head_slice[slice];
+      head_fields[SRC_SLICE + slice] = {word[34] ? EV_RETIRE : word[33] ? EV_LANDED : EV_ALLOCATE,
+                                        2'(slice), word[32:0]};
+    end
+    head_fields[SRC_RESET] = make_fields(EV_RESET, 2'd0, {1'b0, reset_store[read_slot]}, 19'd0, 5'd0,
+                                         2'd0, 1'b0);
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // drain: the head record's events in source order, two a cycle, entry w to bank w mod 2
+
+  logic [11:0]        write_index;
+  logic [SOURCES-1:0] head_done, head_left;
+  logic [SOURCES-1:0] first_pick, second_pick;
+  logic               more_than_two;
+  logic [1:0][SOURCES-1:0] bank_pick;
+  logic [1:0]         bank_busy;
+  logic [1:0][11:0]   bank_index;
+  logic [1:0]         taken_count;
+
+  assign head_left = records_empty ? '0 : head_mask & ~head_done;
+
+  // pick the lowest two sources left, from running flags of none and one below
+  always_comb begin
+    logic none_below, one_below, two_below;
+    none_below    = 1'b1;
+    one_below     = 1'b0;
+    two_below     = 1'b0;
+    more_than_two = 1'b0;
+    for (int source = 0; source < SOURCES; source++) begin
+      first_pick[source]  = head_left[source] & none_below;
+      second_pick[source] = head_left[source] & one_below;
+      more_than_two      |= head_left[source] & two_below;
+      two_below           = two_below | (one_below & head_left[source]);
+      one_below           = (one_below & ~head_left[source]) | (none_below & head_left[source]);
+      none_below          = none_below & ~head_left[source];
+    end
+  end
+
+  assign bank_pick[0]  = write_index[0] ? second_pick : first_pick;
+  assign bank_pick[1]  = write_index[0] ? first_pick : second_pick;
+  assign bank_busy[0]  = |bank_pick[0];
+  assign bank_busy[1]  = |bank_pick[1];
+  assign bank_index[0] = write_index[0] ? write_index + 12'd1 : write_index;
+  assign bank_index[1] = write_index[0] ? write_index : write_index + 12'd1;
+  assign taken_count   = {|second_pick, (|first_pick) & ~(|second_pick)};
+  assign record_pop    = !records_empty && !more_than_two;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      record_write <= '0;
+      record_read  <= '0;
+      head_done    <= '0;
+    end else if (arm) begin
+      record_write <= '0;
+      record_read  <= '0;
+      head_done    <= '0;
+    end else begin
+      if (record_push)
+        record_write <= record_write + 1'b1;
+      if (record_pop) begin
+        record_read <= record_read + 1'b1;
+        head_done   <= '0;
+      end else begin
+        head_done <= head_done | first_pick | second_pick;
+      end
+    end
+  end
+
+  // The trigger entry closes the trace once every captured event is written.
   logic [31:0] trigger_time;
-  event_t      chosen;
+  fields_t     trigger_fields;
+  logic [31:0] entry_time;
 
-  // After the trigger the held events drain, then the trigger entry closes the trace.
-  assign trigger_written = state == STOPPING && !any_pending;
-  assign chosen          = trigger_written
-                         ? make_event(EV_TRIGGER, 2'd0, {2'd0, cause}, 19'd0, 5'd0, 2'd0, 1'b0, trigger_time)
-                         : held_event[pick];
-  assign trace_write     = (state == ARMED || state == STOPPING) && (pick_valid || trigger_written);
-  assign trace_word      = {chosen[70:32], wrapped, chosen[31:0]};
-  assign next_index      = write_index;
+  // Hold the freeze until the latency update of a response in the trigger cycle is written,
+  // four cycles on, so that no histogram read can come ahead of it.
+  logic [2:0] settle;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset)
+      settle <= 3'd0;
+    else if (trigger)
+      settle <= 3'd4;
+    else if (settle != 3'd0)
+      settle <= settle - 3'd1;
+  end
+
+  assign trigger_written = state == STOPPING && records_empty && !(|capture_valid) && settle == 3'd0;
+  assign trigger_fields  = make_fields(EV_TRIGGER, 2'd0, {2'd0, cause}, 19'd0, 5'd0, 2'd0, 1'b0);
+  assign entry_time      = trigger_written ? trigger_time : head_time;
+
+  // register the bank writes
+  logic [1:0]        bank_write;
+  logic [1:0][10:0]  bank_address;
+  logic [1:0][71:0]  bank_data;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset)
+      bank_write <= '0;
+    else
+      for (int bank = 0; bank < 2; bank++)
+        bank_write[bank] <= bank_busy[bank] || (trigger_written && write_index[0] == 1'(bank));
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 2; bank++) begin
+      fields_t chosen;
+      chosen = trigger_written ? trigger_fields : '0;
+      for (int source = 0; source < SOURCES; source++)
+        if (bank_pick[bank][source])
+          chosen |= head_fields[source];
+      // an entry past the end of the buffer in this very cycle has wrapped too
+      bank_address[bank] <= bank_index[bank][11:1];
+      bank_data[bank]    <= {chosen, wrapped || bank_index[bank] < write_index, entry_time};
+    end
+  end
+
+  assign next_index = write_index;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       write_index  <= 12'd0;
       wrapped      <= 1'b0;
       trigger_time <= 32'd0;
+      dropped      <= 1'b0;
     end else if (arm) begin
       write_index <= 12'd0;
       wrapped     <= 1'b0;
+      dropped     <= 1'b0;
     end else begin
       if (trigger)
         trigger_time <= now;
-      if (trace_write) begin
-        write_index <= write_index + 12'd1;
-        if (&write_index)
+      if (record_lost || capture_clash)
+        dropped <= 1'b1;
+      if (trigger_written || taken_count != 2'd0) begin
+        write_index <= write_index + (trigger_written ? 12'd1 : 12'(taken_count));
+        if (write_index + (trigger_written ? 12'd1 : 12'(taken_count)) < write_index)
           wrapped <= 1'b1;
       end
     end
   end
 
-  logic        trace_read;
-  logic [71:0] trace_read_data;
+  logic [1:0][71:0] bank_read_data;
+  logic                   trace_read;
+  logic                   read_bank;
 
-  ct_ram_sdp #(.WIDTH(72), .DEPTH_LOG2(12)) trace_buffer (
-    .clk      (clk),
-    .wr_en    (trace_write),
-    .wr_addr  (write_index),
-    .wr_lanes (1'b1),
-    .wr_data  (trace_word),
-    .rd_en    (trace_read),
-    .rd_addr  (window_index),
-    .rd_data  (trace_read_data)
-  );
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    ct_ram_sdp #(.WIDTH(72), .DEPTH_LOG2(11)) trace_bank (
+      .clk      (clk),
+      .wr_en    (bank_write[bank]),
+      .wr_addr  (bank_address[bank]),
+      .wr_lanes (1'b1),
+      .wr_data  (bank_data[bank]),
+      .rd_en    (trace_read),
+      .rd_addr  (window_index[11:1]),
+      .rd_data  (bank_read_data[bank])
+    );
+  end
 
   // ---------------------------------------------------------------------------------------------
   // histogram windows: occupancy at 0 to 259, latency at 260 to 2051
@@ -435,6 +618,16 @@ module ct_trace
   // ---------------------------------------------------------------------------------------------
   // occupancy histograms, one read-modify-write a cycle with a same-bin bypass
 
+  // Delay the occupancy by two cycles. A slice counts an entry one cycle after stage D and
+  // reports it two cycles after, so the sample of cycle t then holds exactly the
+  // allocations and retirements traced before t.
+  logic [3:0][6:0] occupancy_late, occupancy_later;
+
+  always_ff @(posedge clk) begin
+    occupancy_late  <= occupancy;
+    occupancy_later <= occupancy_late;
+  end
+
   logic [3:0][31:0] occupancy_read_data;
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_occupancy
@@ -445,21 +638,22 @@ module ct_trace
     logic [6:0]  wr_addr, rd_addr;
     logic [31:0] wr_data;
 
-    assign bin   = occupancy[slice] > 7'd64 ? 7'd64 : occupancy[slice];
-    assign count = increment((last_valid && last_bin == sample_bin) ? last_count : occupancy_read_data[slice]);
+    assign bin   = occupancy_later[slice] > 7'd64 ? 7'd64 : occupancy_later[slice];
+    assign count = increment((last_valid && last_bin == sample_bin) ? last_count : occupancy_read_data[slice],
+                             clearing);
 
-    assign rd_en   = counting | (window_read & window_histogram & occupancy_window[slice]);
-    assign rd_addr = counting ? bin : occupancy_window_bin;
+    assign rd_en   = sampling | (window_read & window_histogram & occupancy_window[slice]);
+    assign rd_addr = sampling ? bin : occupancy_window_bin;
     assign wr_en   = clearing | sample_valid;
     assign wr_addr = clearing ? clear_address[6:0] : sample_bin;
-    assign wr_data = clearing ? 32'd0 : count;
+    assign wr_data = count;
 
     always_ff @(posedge clk or posedge reset) begin
       if (reset) begin
         sample_valid <= 1'b0;
         last_valid   <= 1'b0;
       end else begin
-        sample_valid <= counting;
+        sample_valid <= sampling;
         last_valid   <= sample_valid;
       end
     end
@@ -501,8 +695,7 @@ module ct_trace
       .wr_en    (clearing | (counting & command_valid[side])),
       .wr_addr  (clearing ? clear_address : hdr_tag(command_header[side])),
       .wr_lanes (1'b1),
-      .wr_data  (clearing ? 36'd0
-                          : {1'b1, latency_class(1'(side), hdr_opcode(command_header[side])), now}),
+      .wr_data  ({~clearing, latency_class(1'(side), hdr_opcode(command_header[side])), now}),
       .rd_en    (lookup),
       .rd_addr  (hdr_tag(response_data[side])),
       .rd_data  (start_entry)
@@ -518,27 +711,39 @@ module ct_trace
     always_ff @(posedge clk)
       lookup_time <= now;
 
-    // stage 2: pick the bin and read it
-    logic        known;
+    // stage 2: register the latency in units of eight cycles. The block RAM output arrives late
+    // in the cycle, so the subtraction is all that follows it.
+    logic        measured_valid;
     logic [2:0]  command_class;
-    logic [28:0] latency_eighths;
+    logic [28:0] latency_eights;
+
+    always_ff @(posedge clk or posedge reset) begin
+      if (reset)
+        measured_valid <= 1'b0;
+      else
+        measured_valid <= lookup_valid & start_entry[35] & (start_entry[34:32] != 3'd7);
+    end
+
+    always_ff @(posedge clk) begin
+      command_class   <= start_entry[34:32];
+      latency_eights <= 29'((lookup_time - start_entry[31:0]) >> 3);
+    end
+
+    // stage 3: pick the bin and read it
     logic [7:0]  latency_bin;
     logic [9:0]  bin_address;
 
-    assign command_class = start_entry[34:32];
-    assign known         = start_entry[35] & (command_class != 3'd7);
-    assign latency_eighths = 29'((lookup_time - start_entry[31:0]) >> 3);
-    assign latency_bin     = |latency_eighths[28:8] ? 8'd255 : latency_eighths[7:0];
-    assign bin_address   = {side == 0 ? command_class[1:0] : 2'(command_class - 3'd4), latency_bin};
+    assign latency_bin = |latency_eights[28:8] ? 8'd255 : latency_eights[7:0];
+    assign bin_address = {side == 0 ? command_class[1:0] : 2'(command_class - 3'd4), latency_bin};
 
-    // stage 3: count, bypassing a write to the same bin in the cycle before
+    // stage 4: count, bypassing a write to the same bin in the cycle before
     logic        update_valid, last_valid;
     logic [9:0]  update_address, last_address;
     logic [31:0] last_count, count;
     logic        window_here;
 
     assign count       = increment((last_valid && last_address == update_address)
-                                   ? last_count : latency_read_data[side]);
+                                   ? last_count : latency_read_data[side], clearing);
     assign window_here = window_read & window_histogram
                        & (side == 0 ? latency_window_host : latency_window_device);
 
@@ -547,7 +752,7 @@ module ct_trace
         update_valid <= 1'b0;
         last_valid   <= 1'b0;
       end else begin
-        update_valid <= lookup_valid & known;
+        update_valid <= measured_valid;
         last_valid   <= update_valid;
       end
     end
@@ -563,8 +768,8 @@ module ct_trace
       .wr_en    (clearing | update_valid),
       .wr_addr  (clearing ? clear_address : update_address),
       .wr_lanes (1'b1),
-      .wr_data  (clearing ? 32'd0 : count),
-      .rd_en    ((lookup_valid & known) | window_here),
+      .wr_data  (count),
+      .rd_en    (measured_valid | window_here),
       .rd_addr  (window_here ? latency_window_address : bin_address),
       .rd_data  (latency_read_data[side])
     );
@@ -578,8 +783,10 @@ module ct_trace
   logic [1:0] read_part;
   logic [3:0] read_occupancy;
   logic [1:0] read_latency;
+  logic [71:0] trace_read_data;
 
-  assign trace_read = window_read & ~window_histogram;
+  assign trace_read      = window_read & ~window_histogram;
+  assign trace_read_data = bank_read_data[read_bank];
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
@@ -588,6 +795,7 @@ module ct_trace
       read_part      <= 2'd0;
       read_occupancy <= 4'd0;
       read_latency   <= 2'd0;
+      read_bank      <= 1'b0;
       window_done    <= 1'b0;
       window_data    <= 32'd0;
     end else begin
@@ -596,6 +804,7 @@ module ct_trace
       read_part      <= window_part;
       read_occupancy <= occupancy_window;
       read_latency   <= {latency_window_device, latency_window_host};
+      read_bank      <= window_index[0];
       window_done    <= read_pending;
       if (read_pending) begin
         if (!read_histogram) begin

@@ -19,7 +19,7 @@ TRANSLATOR_DIVIDER_SIM := $(TRANSLATOR_DIVIDER) tb/ecp5/DCCA.sv
 
 TRANSLATOR_TESTS := router merge adapter registers trace translator
 
-.PHONY: translator-lint translator-smoke translator-ooc translator-force
+.PHONY: translator-lint translator-smoke translator-ooc translator-force trace-ooc
 
 translator-lint:
 	@mkdir -p $(TRANSLATOR_DIR)
@@ -80,5 +80,18 @@ translator-ooc:
 	  -l $(TRANSLATOR_DIR)/ooc/pnr.log > /dev/null 2>&1 || { tail -n 30 $(TRANSLATOR_DIR)/ooc/pnr.log; exit 1; }
 	grep -E "^Info:\s+(TRELLIS_COMB|TRELLIS_FF|DP16KD):" $(TRANSLATOR_DIR)/ooc/pnr.log | tail -n 3
 	grep "Max frequency" $(TRANSLATOR_DIR)/ooc/pnr.log | tail -n 1
+
+# Trace capture alone, out of context at the same 67 MHz; nextpnr fails the run below it
+TRACE_OOC_SEED ?= 1
+
+trace-ooc:
+	@mkdir -p $(TRANSLATOR_DIR)/trace_ooc
+	yosys -q -l $(TRANSLATOR_DIR)/trace_ooc/synth.log -p "read_slang rtl/translator/ct_pkg.sv rtl/fpga/ct_ram_sdp.sv \
+	  rtl/translator/ct_trace.sv --top ct_trace; synth_ecp5 -nowidelut -top ct_trace -json $(TRANSLATOR_DIR)/trace_ooc/ct_trace.json"
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --seed $(TRACE_OOC_SEED) \
+	  --json $(TRANSLATOR_DIR)/trace_ooc/ct_trace.json --freq 67 --report $(TRANSLATOR_DIR)/trace_ooc/report.json \
+	  -l $(TRANSLATOR_DIR)/trace_ooc/pnr.log > /dev/null 2>&1 || { tail -n 30 $(TRANSLATOR_DIR)/trace_ooc/pnr.log; exit 1; }
+	grep -E "^Info:\s+(TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD):" $(TRANSLATOR_DIR)/trace_ooc/pnr.log | tail -n 4
+	grep "Max frequency" $(TRANSLATOR_DIR)/trace_ooc/pnr.log | tail -n 1
 
 translator-force:

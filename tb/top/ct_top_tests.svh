@@ -646,7 +646,7 @@ task automatic test_r5();
   logic [31:0] value, occupancy, status_word;
   logic [31:0] words [$];
   logic [31:0] nothing [$];
-  int status, entries, bad;
+  int status, entries, bad, traffic_us;
   longint stop;
 
   wait_agents_idle(200);
@@ -655,12 +655,31 @@ task automatic test_r5();
   check(status == 0, "r5: trace armed");
   ct_ref_trace_arm(int'(occupancy));
 
+  // start the traffic once the 1,024-cycle clear is over, so that capture starts from the
+  // occupancy read above
+  wait_cycles(1100);
+
   make_line_sets(8, 64);
   host.max_outstanding = 32;
   device.max_outstanding = 32;
+  traffic_us = 60;
+  void'($value$plusargs("r5_traffic_us=%d", traffic_us));
+
+  // +r5_force_drop holds the trace's record queue full for 200 cycles, so events are lost
+  if ($test$plusargs("r5_force_drop"))
+    fork
+      begin
+        wait_cycles(1000);
+        note("r5: the trace's record queue is forced full for 200 cycles");
+        force dut.translator.trace.records_full = 1'b1;
+        wait_cycles(200);
+        release dut.translator.trace.records_full;
+      end
+    join_none
+
   fork
-    agent_traffic(HOST, 25 * US, 40, 0, 100);
-    agent_traffic(DEVICE, 25 * US, 40, 0, 100);
+    agent_traffic(HOST, traffic_us * US, 40, 0, 100);
+    agent_traffic(DEVICE, traffic_us * US, 40, 0, 100);
   join
   wait_agents_idle(200);
   register_write(REG_TRACE_CONTROL, 32'h2, status);
@@ -669,15 +688,19 @@ task automatic test_r5();
   register_value(REG_TRACE_STATUS, status_word);
   check(status_word[1] && !status_word[2], $sformatf("r5: trace frozen without wrapping (status 0x%08h)",
                                                      status_word));
+  check(!status_word[3], $sformatf("r5: no trace event lost (status 0x%08h)", status_word));
   entries = int'(status_word[27:16]);
+  register_value(REG_SLICE_OCCUPANCY, value);
+  note($sformatf("r5: SLICE_OCCUPANCY 0x%08h at the arm, 0x%08h at the freeze", occupancy, value));
   note($sformatf("r5: %0d trace entries for %0d commands and %0d responses at the slices", entries,
                  stat_commands[HOST] + stat_commands[DEVICE], stat_responses[HOST] + stat_responses[DEVICE]));
 
-  // feed the entries to the model in order
+  // feed the entries to the model in order, 170 entries (510 words) a request so that each
+  // answer's status is exact
   bad = 0;
-  for (int first = 0; first < entries; first += 1000) begin
+  for (int first = 0; first < entries; first += 170) begin
     int count;
-    count = entries - first < 1000 ? entries - first : 1000;
+    count = entries - first < 170 ? entries - first : 170;
     bridge_request(3, 3 * first, 3 * count, nothing, status, words);
     if (status != 0 || words.size() != 3 * count) begin
       check(0, $sformatf("r5: trace read from entry %0d (status %0d)", first, status));
@@ -686,6 +709,10 @@ task automatic test_r5();
     for (int i = 0; i < count; i++) begin
       logic [71:0] entry;
       entry = {words[3 * i + 2][7:0], words[3 * i + 1], words[3 * i]};
+      if ($test$plusargs("r5_dump_trace"))
+        $display("r5 entry %0d: event %0d slice %0d entry %0d line 0x%05h opcode 0x%02h status %0d side %0d time %0d",
+                 first + i, entry[71:68], entry[67:66], entry[65:60], entry[59:41], entry[40:36], entry[35:34],
+                 entry[33], entry[31:0]);
       bad += ct_ref_trace_event(int'(entry[71:68]), int'(entry[67:66]), int'(entry[65:60]),
                                 int'(entry[59:41]), int'(entry[40:36]), int'(entry[35:34]),
                                 int'(entry[33]), int'(entry[32]), int'(entry[31:0]));
