@@ -1525,7 +1525,7 @@ module ct_slice
 
         // link loss
         for (int side = 0; side < 2; side++)
-          if (loss[side] && (track[e].live || track[e].waiting)) begin
+          if (loss[side] && (track[e].live || track[e].waiting) && !(d_valid && d_op.fin && a_onehot[e])) begin
             loss_pending[side][e] <= 1'b1;
             loss_waiting[side][e] <= (answer_wait[e] || merge_late[e]) && !(act_merge && m_live[e]);
           end
@@ -2209,11 +2209,14 @@ module ct_slice
   assign read_state_raw = held_hit ? held_state : sram_state;
 
   always_comb begin
-    // the engine counts the entry instead when it does its loss in this very cycle
+    // The engine counts the entry instead when it does its loss in this very cycle. An entry that
+    // finishes in the cycle of the loss gets no loss work, so it is counted here.
     loss_now           = event_valid && event_now.kind == EV_LOSS && event_now.entry == d_op.entry;
-    finish_lost_host   = loss_pending[SIDE_HOST][d_op.entry] && !(loss_now && event_now.side == SIDE_HOST)
+    finish_lost_host   = (loss_pending[SIDE_HOST][d_op.entry] || loss[SIDE_HOST])
+                      && !(loss_now && event_now.side == SIDE_HOST)
                       && d_valid && d_op.fin && fin_state == STATE_HE;
-    finish_lost_device = loss_pending[SIDE_DEVICE][d_op.entry] && !(loss_now && event_now.side == SIDE_DEVICE)
+    finish_lost_device = (loss_pending[SIDE_DEVICE][d_op.entry] || loss[SIDE_DEVICE])
+                      && !(loss_now && event_now.side == SIDE_DEVICE)
                       && d_valid && d_op.fin && fin_state == STATE_DO;
     read_lost_host     = act_live && down_now[SIDE_HOST] && read_state_raw == STATE_HE;
     read_lost_device   = act_live && down_now[SIDE_DEVICE] && read_state_raw == STATE_DO;
