@@ -1344,8 +1344,9 @@ Resets
 
 Every reset is active high, asserted asynchronously and released by a ``ct_reset_sync`` on its
 own clock. Power-on reset (``reset_por``) is asserted at once while the PLL is unlocked or the
-reset button is pressed, and it is released 2^16 core cycles (1.31 ms) after both have cleared.
-A bouncing button restarts the count, so the count also debounces the button. Each domain then
+reset button is pressed, and it is released 2^16 + 3 core cycles (1.31 ms) after both have
+cleared, because the count itself starts from a ``ct_reset_sync``. A bouncing button restarts
+the count, so the count also debounces the button. Each domain then
 has its own reset, which a register write can command, and a link also resets itself when it is
 lost.
 

@@ -31,13 +31,20 @@ module ct_reset_control #(
 
   // Hold power-on reset for 2^POR_HOLD_LOG2 core cycles after lock and button release. A
   // bouncing button restarts the count, which debounces it.
-  logic                     power_fail;
+  logic                     power_fail, power_fail_core;
   logic [POR_HOLD_LOG2-1:0] por_count;
 
   assign power_fail = ~pll_locked | ~reset_button_n;
 
-  always_ff @(posedge core_clk or posedge power_fail) begin
-    if (power_fail) begin
+  // release the count on a core edge, like every other reset
+  ct_reset_sync power_fail_sync (
+    .clk       (core_clk),
+    .reset_in  (power_fail),
+    .reset_out (power_fail_core)
+  );
+
+  always_ff @(posedge core_clk or posedge power_fail_core) begin
+    if (power_fail_core) begin
       por_count <= '0;
       reset_por <= 1'b1;
     end else begin

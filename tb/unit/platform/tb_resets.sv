@@ -107,7 +107,7 @@ module tb_resets;
 
     $display("reset controller smoke test");
 
-    // power-on: lock, then hold for 2^POR_HOLD_LOG2 core cycles
+    // power-on: lock, then hold for 2^POR_HOLD_LOG2 core cycles after the release synchronizer
     repeat (5) @(posedge core_clk);
     check("resets asserted before lock", reset_por && core_reset && usb_reset_n === 1'b0);
     pll_locked = 1'b1;
@@ -117,7 +117,7 @@ module tb_resets;
       cycles++;
     end
     check($sformatf("power-on reset held %0d core cycles after lock", cycles),
-          cycles >= (1 << POR_HOLD_LOG2) && cycles <= (1 << POR_HOLD_LOG2) + 2);
+          cycles >= (1 << POR_HOLD_LOG2) + 2 && cycles <= (1 << POR_HOLD_LOG2) + 4);
     repeat (8) @(posedge core_clk);
     check("core and register domains out of reset", !core_reset && !register_reset);
     check("SDRAM domain out of reset", !sdram_reset);
