@@ -536,7 +536,10 @@ endtask
 // ------------------------------------------------------------ R2
 // The second command reaches stage D around the retirement of the first on the same line; the
 // offset is its first decision minus the end of the first (its retirement, or the wake that
-// passed the line on).
+// passed the line on). A trial in which the second was decided first has no such end and
+// records nothing. Only a retirement after the first's decision counts, because the line's
+// earlier retirement from the setup would give a false offset of hundreds of cycles that draws
+// the aim away from the window for good.
 task automatic retire_race(input string name, input int first_side, input int first_opcode,
                            input int second_side, input int second_opcode, input int setup,
                            input int low, input int high, input int max_trials);
@@ -578,16 +581,24 @@ task automatic retire_race(input string name, input int first_side, input int fi
     end
     wait_agents_idle(600);
     foreach (tags_a[i]) begin
-      int key_b;
-      longint end_of_first;
+      int key_a, key_b;
+      longint first_decided, end_of_first;
+      key_a = first_side * 1024 + tags_a[i];
       key_b = second_side * 1024 + tags_b[i];
-      if (!decide_at.exists(key_b))
+      if (!decide_at.exists(key_a) || !decide_at.exists(key_b))
         continue;
+      first_decided = decide_at[key_a];
+      if (first_decided >= decide_at[key_b]) begin
+        sweep_count("second decided first");
+        continue;
+      end
       if (wake_at.exists(key_b))
         end_of_first = wake_at[key_b];
-      else if (retire_at.exists(lines[i]) && retire_at[lines[i]] < decide_at[key_b])
+      else if (retire_at.exists(lines[i]) && retire_at[lines[i]] > first_decided
+               && retire_at[lines[i]] < decide_at[key_b])
         end_of_first = retire_at[lines[i]];
-      else if (retire_earlier.exists(lines[i]) && retire_earlier[lines[i]] < decide_at[key_b])
+      else if (retire_earlier.exists(lines[i]) && retire_earlier[lines[i]] > first_decided
+               && retire_earlier[lines[i]] < decide_at[key_b])
         end_of_first = retire_earlier[lines[i]];
       else
         continue;
