@@ -51,7 +51,7 @@ First review of the plan
      - Medium
      - Allocations and retirements are traced, the histograms clear on arming, freeze with the
        trace and are read only while frozen.
-     - ``make translator-smoke`` test ``trace_test``; top-level test ``r5_histograms``, which fails because the trace drops events at full rate
+     - ``make translator-smoke`` test ``trace_test``; top-level test ``r5_histograms``
    * - R6
      - A device full-line write merged into a host read waiting for memory, and the memory data
        then overwrote it.
@@ -197,7 +197,7 @@ Found by model checking
      - Two retire-held entries of one line match one command with different states.
      - High
      - A held entry stops matching when D allocates a live entry from it.
-     - Pipeline model; case ``murphi-two-held-entries``
+     - Pipeline model; case ``murphi-two-held-entries``; a simulation assertion in the slice stops on two held matches
    * - F5
      - A WB command compared in C misses the waiter that became live between C and D, so two live
        entries exist for one line.

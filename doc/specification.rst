@@ -758,9 +758,10 @@ that the side owned (HE for the host, DO for the device) and had not given back 
 link goes down. For a line with a decided live entry, the side owned the line if the entry
 decided on the side's owning state, and it has given the line back once its recall answer has
 arrived (DATA or CLEAN), once its castout has merged, or when the entry is that side's own
-castout. A live entry of the lost side's own command counts once it has sent the side the grant
-of ownership (RSP_DATA of an RD_OWN or of a TOUCH served as one), because the side then holds
-the line. For any other line the ownership SRAM gives the state.
+castout. A live entry of the lost side's own command counts once its decision is complete, that
+is, once it has decided on the side's owning state and waits for no recall answer, whether or
+not the grant has left the card, because the entry's state is what the loss converts. For any
+other line the ownership SRAM gives the state.
 
 An entry of S that was live but not yet decided when S went down is treated as a waiting
 command: it retires without a response, and a castout's data is dropped with the line, which was
