@@ -48,6 +48,7 @@ Run 1 estimated the core clock at 37.26 MHz at 95% fill.
 | B | static, seeds 1 and 2 | router2 | seed 1: overused wires 129,850 at iteration 1, 30,708 at iteration 9, then rising to 41,887 at iteration 16; seed 2: 34,963 at iteration 7; stopped |
 | C | heap, density 0.75, seed 1 | router2 | core estimated at 34.63 MHz after placement; 50,470 overused wires at iteration 4 against 41,830 for B, 46,603 at iteration 10; stopped |
 | D | static and heap, slice regions of `flow/floorplan.py` | router2 | static: strict legalisation had not finished after 40 minutes; heap: "Unable to find legal placement" for a carry-chain cell |
+| E | static, seed 1, netlist with a DCCA inserted on the core reset (its 14,776 flip-flop resets moved to a global network) | router2 | 37,902 overused wires at iteration 5, against 35,006 for B |
 
 ```
 Info:     iter=9 wires=1421711 overused=29865 overuse=30708 archfail=NA
@@ -69,9 +70,11 @@ written, so it is not part of `make flow-pnr`.
 Router2's overuse stops falling at about 30,000 wires with 78% of the logic cells used, so the
 design is still too dense for nextpnr to route. Only the clock nets are on global networks. The
 core reset is routed on general wires to the asynchronous resets of 14,776 of the 42,048
-flip-flops, and each link reset to 2,954. The next run should put the core reset on a global
-network (a DCCA in the top level), move the slices' per-entry fields that stage D does not read
-into distributed RAM, and try the floorplan with regions that keep carry chains whole. The
+flip-flops, and each link reset to 2,954, but attempt E shows that moving the core reset to a
+global network does not help, so the overuse comes from the logic itself. The next run needs a
+smaller design: the slices' per-entry fields that stage D does not read can move into
+distributed RAM, and the 128-bit multiplexers in front of each slice's line buffer and outputs
+can shrink. The floorplan is worth another try with regions that keep carry chains whole. The
 slice alone meets 67 MHz out of context (`runs/2026-12-20-slice-ooc.md`), but the whole design
 is estimated at 43.35 MHz after placement, so timing closure at 50 MHz is open as well.
 
