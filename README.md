@@ -73,6 +73,7 @@ Figures name the run record they come from, and the record names its commit.
 | Sustained rate through the slices | 3.47 to 4.03 M line transfers a second against 2.5 M | `runs/2026-12-20-top-sim.md`, test `random` |
 | Castout-versus-read collisions at every offset, both directions | 804 trials each, all four races | `runs/2026-12-20-top-sim.md`, test `collide` |
 | Directed tests of review findings R1 to R7, R11 and S1 to S6 at the top level | all pass, R5 since commit `f514622` | `runs/2026-12-20-top-sim.md`, `runs/2026-12-20-trace.md` |
+| Pulled cable and companion reset on each link in mid-traffic | top-level `linkloss` passes | `make top-regress` on commit `a013102` |
 | Hardware histograms equal to the model's counts at full rate (R5) | 1,381 trace entries, none lost, every histogram word equal | `runs/2026-12-20-trace.md` |
 | Slice ordering loop out of context | 74.65 / 71.42 / 70.74 / 72.05 MHz on seeds 1 to 4 against 67 MHz, 10,376 LUT4 | `runs/2026-12-20-slice-ooc.md` |
 | Link at full rate | 30.0 M flits/s a direction with data packets, no message lost under CRC errors | `runs/2026-12-20-link-sim.md` |
@@ -93,6 +94,7 @@ Figures name the run record they come from, and the record names its commit.
 | Whole-design place and route | not routed in five attempts at 78% logic fill: router2's overused wires fell to 30,708 and rose again; router1 stalled; a spread heap placement, a slice floorplan and a global core reset did no better | logic fill | `runs/2026-12-20-full-pnr-2.md` |
 | Core clock, whole design | 43.35 MHz estimated after placement of commit `d21b97f`, against 50 MHz; SDRAM 117.04, links 109.13 and 114.13 against 125 and 120 | spread of the slices over the device | `runs/2026-12-20-full-pnr-2.md`, with its placement picture |
 | Four seeds, hold, clock crossings bounded in routed delays, bitstream | not run on the whole design; the checks exist and fail on their bad inputs (`make signoff-test`) | no routed design yet | `runs/2026-12-20-signoff.md` |
+| Each domain's reset in mid-traffic (top-level `resets`) | fails from commit `3cda649` on: after a partition link reset one host command is never answered | the link's receive buffer rework of that commit | `make top-regress` on commit `a013102` (20 of 22 pass; `r2_retire_window`, the other miss, is fixed in `0120fa6`) |
 | Line coverage of 90%, netlist smoke run | not run | | |
 
 ### Known issues
