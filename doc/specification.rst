@@ -1975,6 +1975,146 @@ Histogram                               A word read over the bridge differs from
                                         the model computes from the frozen trace
 ======================================= =========================================================
 
+Line coverage
+~~~~~~~~~~~~~
+
+``make top-coverage`` builds the top-level testbench with Verilator line coverage (toggle
+coverage off), runs every test of ``tests/cases/top-regress.txt`` with its own coverage file,
+merges the files with ``verilator_coverage`` and reports the lines of ``rtl/`` only, per file and
+in total. A release needs 90%. ``scripts/line_coverage.py`` reads the merged file. A line counts
+when it is listed by a statement or branch point of Verilator (the ``S`` field) and is covered
+when any such point ran at least once, in any instance. Files without procedural code (port
+wiring, packages, primitive wrappers) have no lines. The script fails on a missing, empty or
+damaged coverage file, on a point of another coverage kind, and on a source that it cannot find,
+and ``make top-coverage-test`` shows each of these failures. A test that fails still contributes
+its coverage, and the report lists it.
+
+Verilator 5.046 never counts a branch of a function that ends in ``return``, although the
+function runs. The lines of ``visible``, ``opcode_of`` and ``classify`` in ``ct_slice``,
+``latency_class`` in ``ct_trace``, ``legal`` in ``ct_device_adapter`` and the register decode
+functions in ``ct_registers`` (33 lines) therefore always read as uncovered.
+
+===================================== ======= ======= =========================================
+File                                  Lines   Covered Main uncovered blocks and their reason
+===================================== ======= ======= =========================================
+``ct_slice.sv``                       951     918     Functions ending in ``return`` (13,
+                                                      artefact). Error paths: a recall answer
+                                                      with data for no waiting entry, a WB
+                                                      command refused ahead of the pipeline.
+                                                      Races not reached: a merged castout still
+                                                      in flight when its recall settles, a
+                                                      castout being sent at a link loss.
+                                                      Unreachable ``default`` arms
+``ct_registers.sv``                   238     210     Registers never accessed by a test:
+                                                      ``SCRATCH``, ``PART_LINK_STATUS``,
+                                                      ``SDRAM_STATUS``, ``SDRAM_READS``,
+                                                      ``SDRAM_WRITES``, ``HOST_LINK_DOWNS``,
+                                                      ``PART_LINK_DOWNS``, ``PROTOCOL_ERRORS``,
+                                                      ``ADDRESS_ERRORS``, ``LINK_ERRORS``. Error
+                                                      paths: time-out and refusal of a core
+                                                      access, a window access while not frozen,
+                                                      an abandoned access
+``ct_link_tx.sv``                     385     361     A core message shorter or longer than its
+                                                      opcode (padding and draining), which the
+                                                      translator never sends. Eight failed
+                                                      replays in a row (link down, cause 1)
+``ct_trace.sv``                       247     230     ``latency_class`` (13, artefact); the
+                                                      trace never wrapped and never dropped an
+                                                      event
+``ct_link_train.sv``                  317     302     Error paths: a narrow eye, no alignment
+                                                      within the slip limit, a failed
+                                                      verification, a restart of training
+``ct_usb_packet.sv``                  120     107     A malformed bridge request; register
+                                                      writes of more than one word
+``ct_link_control.sv``                67      57      A clock loss or link reset while the link
+                                                      is starting or training
+``ct_ft601_port.sv``                  89      81      A word that the chip refuses (TXE_N high at
+                                                      the strobe); RXF_N rising during the bus
+                                                      turnaround
+``ct_link_layer.sv``                  96      89      Sixteen bad flits while counting training
+``ct_sdram_engine.sv``                291     285     A deferred activate; refresh late
+``ct_device_adapter.sv``              66      61      ``legal`` (3, artefact); an error answer
+                                                      meeting merge traffic
+``ct_link_rx.sv``                     230     226     REQ and WB credit returns, dead because the
+                                                      card sends only RSP
+``ct_slice_ownership.sv``             80      78      A sweep read meeting a retire write to the
+                                                      same word in flight
+``ct_sdram_port.sv``                  108     107     Unreachable ``default`` arm
+Every other file                      597     597
+Total                                 3,882   3,709   95.5%
+===================================== ======= ======= =========================================
+
+The figure is that of commit ``3cda649``. The tests that would close most of the gap are short:
+read and write every register once, including ``SCRATCH`` and the counters; send a burst
+register write; make the bridge chip refuse words with ``set_stalls``; fail eight replays in a
+row; corrupt training flits; send a castout outside the host window and a recall answer with data
+for an unknown tag; and run the trace until it wraps.
+
+Netlist simulation
+~~~~~~~~~~~~~~~~~~
+
+``make flow-netlist-smoke`` runs the top-level smoke list on the synthesized netlist
+(``build/flow/chagres.json``). Yosys writes the netlist as Verilog with its few remaining modules
+flattened and the top renamed ``chagres_netlist``. The logic cells take their models from the
+installed Yosys library at run time (``ecp5/cells_sim.v`` and ``simcells.v`` for the tristate
+buffers on the bridge pins), read as libraries so that the project's models of the I/O, clock,
+gearing and PLL primitives take precedence. The Yosys library holds ``DP16KD`` only as a black
+box, so the block RAMs use the testbench's own model (``tb/top/DP16KD.sv``). It covers the
+shapes that synthesis uses (36, 18, 9 and 2 bits, with and without output registers) and returns
+the old word when the other port writes it at the same edge. ``make flow-netlist-ramtest`` checks
+it against a plain array.
+
+Synthesis flattens the design and removes the slices' observation ports, which feed the
+reference model. The netlist therefore drives the pins, and the RTL of ``chagres_top`` runs
+beside it on the same inputs as ``dut``, where the monitor and the backdoors read it. Every output
+pin of the netlist must equal the RTL's. The two are compared every 250 ps, and a difference
+counts when it lasts two samples. Both keep the synthesized power-on hold of 2^16 core cycles, so
+the netlist run waits 1.31 ms for the core reset.
+
+The following checks therefore read the RTL and reach the netlist only through the equality of
+the pins: the slice monitor and every prediction of the reference model at the slice ports, the
+final ownership state (backdoor into the ownership blocks), the card's credit counts of the
+credit test and the PLL model's operating ranges. The final memory contents, the lost-line
+registers, the agents' own checks, the register reads and the SDRAM and bridge chip models see
+the netlist.
+
+The netlist keeps the power-on hold of 2^16 core cycles (1.31 ms), far longer than the 256 cycles
+of the RTL runs. A partner that sends the minimum of 4,096 training flits from time zero has
+finished them before the card can receive, and then trains its own receiver on the card's
+flits in a few microseconds and moves on to INIT. The card never sees the 3,040 training flits
+that it needs, and neither link comes up. The RTL with the same hold stalls in the same way, so
+the netlist run passes ``+partner_first_training=49152`` and the partners send 49,152 training
+flits (1.64 ms) the first time and 4,096 after that. ``make flow-netlist-smoke NETLIST_ARGS=``
+shows the stall.
+
+Netlist run results
+^^^^^^^^^^^^^^^^^^^
+
+=============================================== ===============================================
+Step                                            Figure
+=============================================== ===============================================
+Synthesis (``make flow-synth``)                 12 min; 58,582 LUT4, 43,730 TRELLIS_FF,
+                                                1,823 CCU2C, 406 TRELLIS_DPR16X4, 138 DP16KD
+Netlist as Verilog (``make flow-netlist``)      10 s, 103 MB
+Verilator build (``make flow-netlist-build``)   1,248 s and 1,554 s with 3 jobs, 4.7 GB
+Smoke run                                       685 s for 1.97 ms simulated (2.9 us/s)
+Checks                                          26 passed, 2 failed
+=============================================== ===============================================
+
+The card came up on both links with the independent partners, answered all 194 host and 166
+device commands exactly once with their tags, read its ID register over the bridge, left all
+48 touched lines in memory as the model predicts, reported the lost lines that the model counts,
+and broke no SDRAM or bridge chip rule. The two failures are these:
+
+* The netlist's outputs differ from the RTL's in 2,279,397 samples. The first difference is at
+  the release of power-on reset, where the light that shows the core reset stays off on the
+  netlist for the three cycles in which the RTL shows it on. After that the netlist's link,
+  SDRAM and bridge pins run a few cycles apart from the RTL's. The cause is not yet found.
+* Once the two run apart, the RTL beside the netlist samples SDRAM read data at its own times,
+  so the one mismatch that the reference model reports (a host response on line 0x00842 with
+  127 bytes different) comes from the RTL copy, not from the netlist. The slice-level checks of
+  this run therefore show nothing about the netlist.
+
 Simulation models
 ~~~~~~~~~~~~~~~~~
 

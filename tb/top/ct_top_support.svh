@@ -4,6 +4,13 @@ localparam longint NS = 1_000;
 localparam longint US = 1_000_000;
 localparam longint CORE_PERIOD_PS = 20_000;
 
+// The netlist holds power-on reset for 2^16 core cycles (1.31 ms) after the PLL locks
+`ifdef CT_NETLIST
+localparam longint CORE_RESET_LIMIT_US = 1_500;
+`else
+localparam longint CORE_RESET_LIMIT_US = 100;
+`endif
+
 int  host_window = 'h2A5;
 bit  finishing = 1'b0;
 bit  quiet_reached = 1'b0;
@@ -84,7 +91,7 @@ task automatic bring_up();
   reset_button_n = 1'b1;
 
   `CT_WAIT_FOR(dut.pll_locked, 100, "PLL locks")
-  `CT_WAIT_FOR(!dut.core_reset, 100, "core reset is released")
+  `CT_WAIT_FOR(!dut.core_reset, CORE_RESET_LIMIT_US, "core reset is released")
   note("waiting for the SDRAM power-up (200 us of NOP, not shortened) and link training");
   `CT_WAIT_FOR(dut.sdram_ready, 400, "SDRAM controller reports ready")
   `CT_WAIT_FOR(dut.host_link_up && host.is_up(), 1500, "host link trains and comes up")
@@ -327,6 +334,10 @@ task automatic final_checks();
   check(memory.errors() == 0, $sformatf("SDRAM model: no timing or protocol violation (%0d)", memory.errors()));
   check(bridge.errors() == 0, $sformatf("bridge chip model: no bus error (%0d)", bridge.errors()));
   check(dut.pll.pll.errors() == 0, "PLL model: operating ranges");
+`ifdef CT_NETLIST
+  check(netlist_differences == 0, $sformatf("netlist outputs equal the RTL's throughout (%0d samples differ:%s)",
+                                            netlist_differences, netlist_difference_counts()));
+`endif
 endtask
 
 task automatic report_statistics();

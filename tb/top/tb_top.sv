@@ -75,6 +75,7 @@ module tb_top;
     .wr_n(usb_wr_n), .rd_n(usb_rd_n), .oe_n(usb_oe_n), .reset_n(usb_reset_n)
   );
 
+`ifndef CT_NETLIST
   chagres_top #(
     .POR_HOLD_LOG2(8)
   ) dut (
@@ -86,6 +87,7 @@ module tb_top;
     .usb_clk, .usb_data, .usb_be, .usb_txe_n, .usb_rxf_n, .usb_wr_n, .usb_rd_n, .usb_oe_n,
     .usb_reset_n
   );
+`endif
 
   // ------------------------------------------------------------ results
   int     checks_passed = 0;
@@ -155,6 +157,10 @@ module tb_top;
   bit     card_ready = 1'b0;
   bit     test_done = 1'b0;
 
+`ifdef CT_NETLIST
+  `include "ct_top_netlist.svh"
+`endif
+
   `include "ct_top_monitor.svh"
   `include "ct_top_ownership.svh"
   `include "ct_top_support.svh"
@@ -167,12 +173,33 @@ module tb_top;
   // number (+partner_training=N).
   int     partner_training = 4096;
 
+  // A partner that starts long before the card leaves power-on reset can use up its training
+  // flits before the card receives, so it can send more the first time
+  // (+partner_first_training=N) and the usual number after its link is first up.
+  int     partner_first_training = 0;
+
   initial begin
     if ($value$plusargs("partner_training=%d", partner_training)) begin
       host.link.training_flits = partner_training;
       device.link.training_flits = partner_training;
     end
     host.inject_tag = $test$plusargs("inject=agent_tag");
+    if ($value$plusargs("partner_first_training=%d", partner_first_training)) begin
+      host.link.training_flits = partner_first_training;
+      device.link.training_flits = partner_first_training;
+      fork
+        begin
+          while (!host.is_up())
+            #(1_000_000);
+          host.link.training_flits = partner_training;
+        end
+        begin
+          while (!device.is_up())
+            #(1_000_000);
+          device.link.training_flits = partner_training;
+        end
+      join_none
+    end
   end
 
   initial begin

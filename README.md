@@ -55,6 +55,10 @@ ended with `24 passed, 0 failed` in 16 minutes 32 seconds.
 | `make top-faults` | The top-level smoke run with one injected fault at a time |
 | `make slice-ooc`, `link-ooc`, `sdram-ooc`, `translator-ooc`, `trace-ooc` | Each unit alone, out of context |
 | `make link-ooc-seeds` | The link alone on seeds 1 to 4 |
+| `make top-coverage` | Line coverage of the RTL under the top-level regression, against 90% |
+| `make top-coverage-test` | The coverage report failing on each damaged input |
+| `make flow-netlist-smoke` | The top-level smoke list on the synthesized netlist, beside the RTL |
+| `make flow-netlist-ramtest` | The block RAM model of the netlist run against a plain array |
 | `make flow-pnr SEED=n` | Whole design through Yosys, nextpnr-ecp5, the timing summary and the placement picture |
 | `make flow-seeds` | Four seeds side by side |
 | `make flow-bit SEED=n` | Bitstream of a routed seed |
@@ -82,6 +86,7 @@ Figures name the run record they come from, and the record names its commit.
 | SDRAM controller timing out of context | 177 to 184 MHz on the SDRAM clock and 106 to 116 MHz on the core clock, seeds 1 to 4 | `runs/2026-12-20-sdram-ooc.md` |
 | Router and merge timing out of context | 126.33 MHz against 67 MHz | `runs/2026-12-20-translator-ooc.md` |
 | Trace capture timing out of context | 69.65 MHz against 67 MHz, seed 1 | `runs/2026-12-20-trace.md` |
+| Line coverage of the RTL under the top-level regression | 3,709 of 3,882 lines, 95.5%, against 90% (RTL of commit `3cda649`) | `make top-coverage`, specification *Line coverage* |
 | Pins | every port on its pin with its I/O standard; the pin check passes and each of its 21 bad cases fails | `make platform-pincheck-test` |
 | Four-state run of the top level under Icarus | 24 of 24 control outputs known for 210 us after reset, with idle link pins | `runs/2026-12-20-signoff.md` |
 | Planted faults in CI | three faults drawn (constraints, SDRAM engine, router) are caught; one drawn router fault shown equivalent and replaced | `tests/cases/mutations.tsv`, `make mutation-test` |
@@ -95,7 +100,8 @@ Figures name the run record they come from, and the record names its commit.
 | Core clock, whole design | 43.35 MHz estimated after placement of commit `d21b97f`, against 50 MHz; SDRAM 117.04, links 109.13 and 114.13 against 125 and 120 | spread of the slices over the device | `runs/2026-12-20-full-pnr-2.md`, with its placement picture |
 | Four seeds, hold, clock crossings bounded in routed delays, bitstream | not run on the whole design; the checks exist and fail on their bad inputs (`make signoff-test`) | no routed design yet | `runs/2026-12-20-signoff.md` |
 | Each domain's reset in mid-traffic (top-level `resets`) | fails from commit `3cda649` on: after a partition link reset one host command is never answered | the link's receive buffer rework of that commit | `make top-regress` on commit `a013102` (20 of 22 pass; `r2_retire_window`, the other miss, is fixed in `0120fa6`) |
-| Line coverage of 90%, netlist smoke run | not run | | |
+| Netlist smoke run | 26 of 28 checks pass; the netlist's pins run a few cycles apart from the RTL's from the release of power-on reset on, cause not found | not traced yet | `make flow-netlist-smoke`, specification *Netlist simulation* |
+| Link bring-up after the real power-on hold | neither link trains when the partners send the minimum of 4,096 training flits from time zero, because they finish before the card leaves its 1.31 ms power-on reset; the RTL runs hide it with a 256-cycle hold | a gap in the training rules of the specification | `make flow-netlist-smoke NETLIST_ARGS=` |
 
 ### Known issues
 
@@ -131,3 +137,10 @@ Figures name the run record they come from, and the record names its commit.
     If one did, the retirement would be lost and TRACE_STATUS bit 3 set.
 16. The latency histograms count a response by its tag, so an agent that reuses a tag before its
     response has arrived would be counted wrongly.
+17. Line coverage counts a line when a Verilator statement or branch point lists it. Verilator
+    5.046 never counts a branch of a function that ends in `return`, so 33 lines of such
+    functions read as uncovered although they run. Ten registers are never accessed by a test of
+    the regression, and the figure is that of the RTL before this session's trace rework.
+18. In the netlist run the monitor and the reference model's slice-port checks read the RTL that
+    runs beside the netlist, so they reach the netlist only through the equality of the pins,
+    which fails (see *Open*).
