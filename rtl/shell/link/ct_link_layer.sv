@@ -185,20 +185,28 @@ module ct_link_layer
     .rd_valid(source_valid), .rd_ready(source_ready), .rd_data(source_data)
   );
 
+  // A drain also ends when the link is up again. The merge drops the rest of a message toward
+  // a side that is down, so the last beat that would end the drain may never come, and the
+  // drain would then swallow the first message after retraining.
+  logic tx_cut_off;
+
+  assign tx_draining = tx_cut_off && !link_up;
   assign fifo_valid = tx_valid && !tx_draining && (tx_in_message || link_up);
   assign tx_ready   = tx_draining || (fifo_ready && (tx_in_message || link_up));
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
       tx_in_message <= 1'b0;
-      tx_draining   <= 1'b0;
+      tx_cut_off    <= 1'b0;
     end else begin
       if (tx_valid && tx_ready)
         tx_in_message <= !tx_last;
-      if (tx_valid && tx_ready && tx_last)
-        tx_draining <= 1'b0;
+      else if (tx_cut_off && link_up)
+        tx_in_message <= 1'b0;
+      if ((tx_valid && tx_ready && tx_last) || link_up)
+        tx_cut_off <= 1'b0;
       else if (link_hold && (tx_in_message || (tx_valid && tx_ready)))
-        tx_draining <= 1'b1;
+        tx_cut_off <= 1'b1;
     end
   end
 
