@@ -43,6 +43,7 @@ module ct_slice_output
   // line buffer burst
   output logic         burst_request,
   output logic [5:0]   burst_slot,
+  input  logic         burst_grant,
   input  logic         burst_done,
   output logic         beat_space,
   input  logic         beat_valid,
@@ -105,7 +106,7 @@ module ct_slice_output
   assign record_entry    = head_entry;
   assign record_request  = phase == RECORD;
   assign with_data       = head_kind == KIND_RSP && head_data;
-  assign burst_request   = phase == BURST;
+  assign burst_request   = (phase == HEADER && with_data) || phase == BURST;
   assign burst_slot      = head_entry;
 
   // build the header
@@ -122,11 +123,16 @@ module ct_slice_output
     endcase
   end
 
-  // sequence one message at a time
+  // Sequence one message at a time. A header with data leaves only once the line buffer's read
+  // engine serves this output, because the merge holds its destination for the whole message
+  // and the engine could otherwise be held by a memory write that waits on another slice.
+  logic header_go;
+
+  assign header_go    = phase == HEADER && skid_ready && (!with_data || burst_grant);
   assign answer_ready = phase == IDLE && answer_valid && skid_ready;
-  assign header_push  = (phase == HEADER && skid_ready) || answer_ready;
+  assign header_push  = header_go || answer_ready;
   assign pop          = (phase == IDLE && !answer_valid && drop && !sent)
-                     || (phase == HEADER && skid_ready && !with_data)
+                     || (header_go && !with_data)
                      || (phase == BURST && burst_done);
 
   always_ff @(posedge clk or posedge reset) begin
@@ -150,7 +156,7 @@ module ct_slice_output
         RECORD_DATA:
           phase <= HEADER;
         HEADER:
-          if (skid_ready)
+          if (header_go)
             phase <= with_data ? BURST : IDLE;
         default:
           if (burst_done)
@@ -206,7 +212,7 @@ module ct_slice_output
                     : header_push ? header : beat_data;
 
   // a beat read now arrives next cycle and must find room
-  assign beat_space = out_ready || !out_valid || (skid_ready && !skid_valid);
+  assign beat_space = phase == BURST && (out_ready || !out_valid || (skid_ready && !skid_valid));
 
   ct_translator_skid #(.WIDTH(129)) stream (
     .clk       (clk),
