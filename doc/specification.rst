@@ -684,8 +684,12 @@ RSP   20    9             284          180
 
 A packet is written into its slot as it arrives and becomes visible to the core only when its CRC
 and sequence number are found good. A packet whose class ring is full is dropped with neither
-acknowledge nor ``nak``, so the sender's replay timer repeats it. A credit returns when the core
-side has read a packet's last flit out of its slot. Every header and idle flit carries the
+acknowledge nor ``nak``, and its data flits are not written. The flit that follows it carries the
+next sequence number, so it reveals a gap and sets ``nak`` under the gap rule above. The sender's
+first repeat is therefore a NAK replay, and the replay timer repeats the packet after that until
+the ring has room. Each repeat counts as a failed replay, so a partner that sends beyond its
+credits while the core takes nothing from that class loses the link after eight repeats (about
+137 us). A credit returns when the core side has read a packet's last flit out of its slot. Every header and idle flit carries the
 cumulative acknowledge and the cumulative credits returned, so the next good flit restores
 whatever a corrupted one carried.
 
@@ -698,7 +702,10 @@ buffer. The transmit buffer ahead of the replay buffer is a dual-clock FIFO of 1
 distributed RAM. Both reset as a unit with the link domain: the link half is reset at once, and
 the core half flushes as soon as no message is half delivered to the core. A message whose first
 beat has left ``ct_link`` is always completed from the buffer. A message being accepted on ``tx``
-when the link goes down has its remaining beats accepted and dropped. While the link is not up,
+when the link goes down has its remaining beats accepted and dropped until its last beat, or
+until the link is up again if that comes first. The core may therefore stop offering the rest of
+such a message, as the merge does, and it must not offer any of it once the link is up again,
+because the first beat that the link takes after that starts a new message. While the link is not up,
 ``tx_ready`` is low at message boundaries and no new message starts on the ``rx`` streams.
 
 Each direction carries 30 M flits/s (120 MHz x 32 bits / 128 bits). The worst load puts all
@@ -1794,7 +1801,15 @@ bits.
 The merge joins the four slices' ``host_out`` streams into the host link's transmit stream and
 their ``device_out`` streams into the device stream. It moves whole messages and serves the
 slices round-robin, starting after the slice it served last. Messages of one slice keep their
-order.
+order. While a side is down, the merge takes and drops every beat toward it, including the rest
+of a message whose first beats the link had already taken.
+
+A slice sends the header of a message with data only once its line buffer's read engine serves
+that message, so the data beats follow the header without waiting on anything else. The merge
+holds its destination from a message's header to its last beat, and the read engine also serves
+the slice's memory writes, which wait on the SDRAM controller's grant order across the slices.
+A header sent ahead of its engine could hold the merge while the engine waits on a memory write
+that waits on another slice whose message waits on the merge.
 
 The device adapter checks the header of every message from the partition link. It passes
 RD_OWN, RD_NC and WR_FULL on REQ, CO_DIRTY and CO_CLEAN on WB and RECALL_RSP on RSP, unchanged.

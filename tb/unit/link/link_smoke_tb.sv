@@ -361,6 +361,16 @@ module link_smoke_tb;
                        32'($urandom())});
   endfunction
 
+  function automatic void make_writeback(ref beat_t beats [$], input logic side);
+    logic [127:0] header;
+    header = make_header(CLASS_WB, OP_CO_DIRTY, 2'(0), 10'($urandom()),
+                         {6'($urandom()), 32'($urandom())}, side);
+    beats.push_back({1'b0, header});
+    for (int i = 1; i < 9; i++)
+      beats.push_back({i == 8, 32'($urandom()), 32'($urandom()), 32'($urandom()),
+                       32'($urandom())});
+  endfunction
+
   function automatic beat_t as_received(beat_t beat, logic is_header, logic side);
     if (is_header) begin
       beat[33] = 1'b0;
@@ -417,6 +427,9 @@ module link_smoke_tb;
       {b_tx_last, b_tx_data} <= outgoing_b[0];
   end
 
+  // a class of B's receive side that the core leaves undrained
+  logic [2:0] hold_b = '0;
+
   // receivers with back-pressure on REQ and short stalls elsewhere
   always @(posedge core_b) begin
     for (int c = 0; c < 3; c++) begin
@@ -440,7 +453,7 @@ module link_smoke_tb;
         if (b_rx_last[c])
           received_b++;
       end
-      b_rx_ready[c] <= full_sink || $urandom_range(0, 9) < ((c == 0) ? 6 : 9);
+      b_rx_ready[c] <= !hold_b[c] && (full_sink || $urandom_range(0, 9) < ((c == 0) ? 6 : 9));
     end
   end
 
@@ -593,6 +606,114 @@ module link_smoke_tb;
     end
   endtask
 
+  // B's WB ring while A sends beyond its credits: a packet that finds the ring full must
+  // leave the ring, the acknowledge and nak as they were. The idle flit after a refused
+  // packet carries the next sequence number and so sets nak as a gap, which is why only the
+  // first refusal of a round is checked for nak.
+  logic       overrun_watch = 1'b0;
+  int         overrun_base = 0;
+  int         refusals = 0, naks_from_refusal = 0, acks_past_ring = 0, ring_overruns = 0;
+  logic [7:0] ring_ack = '0;
+  logic       refusal_seen = 1'b0, nak_before = 1'b0;
+
+  always @(posedge link_clk) begin
+    int held;
+    if (overrun_watch) begin
+      held = int'(6'(ct_link_pkg::from_gray6(side_b.committed_gray[1]) - 6'(overrun_base)));
+
+      // check the registers that the evaluation one cycle back has set
+      if (refusal_seen && !nak_before && side_b.nak_out)
+        naks_from_refusal++;
+      refusal_seen = 1'b0;
+
+      if (held > ct_link_pkg::WB_SLOTS)
+        ring_overruns++;
+      if (held >= ct_link_pkg::WB_SLOTS && side_b.ack_out != ring_ack)
+        acks_past_ring++;
+      if (held == ct_link_pkg::WB_SLOTS &&
+          side_b.receiver.stage2_valid && side_b.receiver.stage2_packet) begin
+        refusals++;
+        refusal_seen = refusals == 1;
+        nak_before   = side_b.nak_out;
+      end
+    end
+  end
+
+  // A sends WB_SLOTS + extra writebacks without its credit check while B's core takes no WB,
+  // then B drains them and the sender's replays bring the refused ones through
+  task automatic overrun_credits(input int extra);
+    int count, before_received, before_timeouts, before_replays, waited;
+    logic [7:0] first_seq;
+    count = ct_link_pkg::WB_SLOTS + extra;
+
+    // hold B's WB class and note where its ring stands
+    hold_b[1] = 1'b1;
+    repeat (4)
+      @(posedge core_b);
+    overrun_base      = int'(ct_link_pkg::from_gray6(side_b.committed_gray[1]));
+    first_seq         = side_a.transmitter.fresh_seq;
+    ring_ack          = 8'(first_seq + 8'(ct_link_pkg::WB_SLOTS) - 8'd1);
+    refusals          = 0;
+    naks_from_refusal = 0;
+    acks_past_ring    = 0;
+    ring_overruns     = 0;
+    before_received   = received_b;
+    before_timeouts   = a_timeouts;
+    before_replays    = a_replays;
+    if (6'(overrun_base) != side_b.rx_buffer.consumed[1]) begin
+      $display("ERROR overrun by %0d: B's WB ring not empty at the start", extra);
+      errors++;
+    end
+
+    // send them with the credit check forced open
+    @(posedge link_clk);
+    overrun_watch = 1'b1;
+    force side_a.transmitter.credit_ok[1] = 1'b1;
+    for (int i = 0; i < count; i++)
+      make_writeback(outgoing_a, 1'b0);
+    waited = 0;
+    while (8'(side_a.transmitter.fresh_seq - first_seq) != 8'(count) && waited < 200) begin
+      #1000000;
+      waited++;
+    end
+    release side_a.transmitter.credit_ok[1];
+    $display("%0t overrun by %0d: %0d writebacks sent against %0d credits", $time, extra,
+             8'(side_a.transmitter.fresh_seq - first_seq), ct_link_pkg::WB_SLOTS);
+
+    // keep the ring full over two replay timer periods, well short of the eight failed
+    // replays that take the link down
+    waited = 0;
+    while (a_timeouts < before_timeouts + 2 && waited < 200) begin
+      #1000000;
+      waited++;
+    end
+    $display("%0t overrun by %0d: %0d packets met the full ring, replays %0d (timer %0d)", $time,
+             extra, refusals, a_replays - before_replays, a_timeouts - before_timeouts);
+    if (a_timeouts < before_timeouts + 2 || refusals < 2) begin
+      $display("ERROR overrun by %0d: the refused packet was not repeated by the replay timer",
+               extra);
+      errors++;
+    end
+    if (naks_from_refusal != 0 || acks_past_ring != 0 || ring_overruns != 0) begin
+      $display("ERROR overrun by %0d: refusal set nak %0d, ack past ring %0d, overfull %0d",
+               extra, naks_from_refusal, acks_past_ring, ring_overruns);
+      errors++;
+    end
+    overrun_watch = 1'b0;
+
+    // drain B and let the replays deliver the rest
+    hold_b[1] = 1'b0;
+    drain($sformatf("the overrun by %0d", extra));
+    if (received_b - before_received != count) begin
+      $display("ERROR overrun by %0d: B took %0d of %0d writebacks", extra,
+               received_b - before_received, count);
+      errors++;
+    end
+    $display("%0t overrun by %0d: %0d writebacks taken by B, replays %0d (timer %0d)",
+             $time, extra, received_b - before_received, a_replays - before_replays,
+             a_timeouts - before_timeouts);
+  endtask
+
   initial begin
     // start both sides
     #200000;
@@ -606,6 +727,17 @@ module link_smoke_tb;
     wait_up("after reset");
     $display("lanes centred after %0d and %0d link cycles, receive sides trained after %0d and %0d flits",
              centred_a, centred_b, trained_a / 4, trained_b / 4);
+
+    // each side advertises the ring sizes of the receive buffer table: REQ 14, WB 16, RSP 20
+    for (int c = 0; c < 3; c++) begin
+      int limit;
+      limit = (c == 0) ? 14 : (c == 1) ? 16 : 20;
+      if (int'(side_a.partner_limits[c]) != limit || int'(side_b.partner_limits[c]) != limit) begin
+        $display("ERROR: class %0d credit limits %0d and %0d, expected %0d", c,
+                 side_a.partner_limits[c], side_b.partner_limits[c], limit);
+        errors++;
+      end
+    end
 
     run_traffic("clean traffic", 400, -1, 1, 8);
 
@@ -663,6 +795,12 @@ module link_smoke_tb;
     wait_up("after the reset of B");
     run_traffic("traffic after retraining", 200, -1, 1, 4);
     drain("retraining");
+
+    // WB packets beyond the credits while B's core takes no WB, one and then four too many
+    overrun_credits(1);
+    overrun_credits(4);
+    run_traffic("traffic after the credit overruns", 200, -1, 1, 4);
+    drain("the credit overruns");
 
     $display("%0d idle, INIT and packet CRCs checked by the monitor", crc_checked);
     $display("at most %0d packets held in A's replay buffer", most_held);
