@@ -125,3 +125,45 @@ first. The register domain is reset only at power-on. WR_MASK is checked only fo
 PROT_ERROR answer, and histograms over a wrapped trace are not exercised. `make top-regress`
 runs the tests one after another; the results above come from the same binary run two at a
 time.
+
+## Second session: regressions after the slice, link and trace changes
+
+`make top-regress` on commit `a013102` (slice work queues, smaller link, new trace) passed 20 of
+22 tests. Two failed and were traced:
+
+- `resets`: after a partition link reset one host command was never answered. A host link reset
+  earlier in the test had cut a response off mid-message. The link dropped the rest of such a
+  message until its last beat, which the merge never sends toward a down side, so the link
+  swallowed the first message after retraining. The link rework of `3cda649` only shifted the
+  timing onto it; `c9d8e10` fails seeds 1 and 2 the same way. Fixed in `de688b0`: a cut-off
+  message also ends when the link is up again.
+- `r2_retire_window`: the third pair reached 2 of 15 offsets in 408 trials. When the second
+  command won its race, the test took the line's setup retirement as the end of the first,
+  which drew its aim away from the window for good. The slice was correct. Fixed in `0120fa6`:
+  only a retirement after the first command's decision counts.
+
+With the reset synchronizer of `6bc31e0`, `linkloss` then deadlocked on its default seed: the
+device stream of the merge was held by slice 1, which had sent a header and waited for its line
+buffer's read engine; that engine was busy with a memory write that waited on the SDRAM
+controller's grant order for slice 3's write data; slice 3's read engine was busy with a device
+message that waited on the merge. Fixed in `3ac86cc`: a slice sends a header with data only once
+its read engine serves that message.
+
+The regression on the binary of `3ac86cc` (every test of `tests/cases/top-regress.txt`, five at
+a time):
+
+| Test | Checks | Result |
+|---|---|---|
+| smoke | 27 / 0 | pass |
+| random | 21 / 0 | pass |
+| collide | 362 / 0 | pass |
+| crc | 36 / 0 | pass |
+| linkloss | 27 / 0 | pass |
+| resets | 41 / 0 | pass |
+| training | 21 / 0 | pass |
+| r1 to r7, r11 | 54, 40, 48, 188, 28, 49, 25, 36 / 0 | pass |
+| s1 to s6 | 40, 53, 68, 26, 27, 25 / 0 | pass |
+| lost_count | 27 / 0 | pass |
+
+`make slicever-regress` on the same RTL: 15 of 17 lists pass; linkloss-1 and linkloss-2 differ
+from the model by one lost line in 5 of their 92 runs (3 to 5 over this session's RTL versions).
