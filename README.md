@@ -76,8 +76,8 @@ Figures name the run record they come from, and the record names its commit.
 | Top-level smoke run on the real pins against the reference model | 351 commands, CRC errors both ways, a commanded link reset; final states, memory and lost-line counts agree | `runs/2026-12-20-top-sim.md` |
 | Sustained rate through the slices | 3.47 to 4.03 M line transfers a second against 2.5 M | `runs/2026-12-20-top-sim.md`, test `random` |
 | Castout-versus-read collisions at every offset, both directions | 804 trials each, all four races | `runs/2026-12-20-top-sim.md`, test `collide` |
-| Directed tests of review findings R1 to R7, R11 and S1 to S6 at the top level | all pass, R5 since commit `f514622` | `runs/2026-12-20-top-sim.md`, `runs/2026-12-20-trace.md` |
-| Pulled cable and companion reset on each link in mid-traffic | top-level `linkloss` passes | `make top-regress` on commit `a013102` |
+| Directed tests of review findings R1 to R7, R11 and S1 to S6 at the top level | all pass on commit `3ac86cc` | `runs/2026-12-20-top-sim.md`, `runs/2026-12-20-trace.md` |
+| Pulled cable, companion reset and each domain's reset in mid-traffic | top-level `linkloss` and `resets` pass; all 22 top-level tests pass on commit `3ac86cc` | `runs/2026-12-20-top-sim.md` |
 | Hardware histograms equal to the model's counts at full rate (R5) | 1,381 trace entries, none lost, every histogram word equal | `runs/2026-12-20-trace.md` |
 | Slice ordering loop out of context | 74.65 / 71.42 / 70.74 / 72.05 MHz on seeds 1 to 4 against 67 MHz, 10,376 LUT4 | `runs/2026-12-20-slice-ooc.md` |
 | Link at full rate | 30.0 M flits/s a direction with data packets, no message lost under CRC errors | `runs/2026-12-20-link-sim.md` |
@@ -89,7 +89,7 @@ Figures name the run record they come from, and the record names its commit.
 | Line coverage of the RTL under the top-level regression | 3,709 of 3,882 lines, 95.5%, against 90% (RTL of commit `3cda649`) | `make top-coverage`, specification *Line coverage* |
 | Pins | every port on its pin with its I/O standard; the pin check passes and each of its 21 bad cases fails | `make platform-pincheck-test` |
 | Four-state run of the top level under Icarus | 24 of 24 control outputs known for 210 us after reset, with idle link pins | `runs/2026-12-20-signoff.md` |
-| Planted faults in CI | three faults drawn (constraints, SDRAM engine, router) are caught; one drawn router fault shown equivalent and replaced | `tests/cases/mutations.tsv`, `make mutation-test` |
+| Planted faults in CI | six faults drawn (constraints, SDRAM engine, router, slice, link receiver, link package) are caught; one drawn router fault shown equivalent and replaced; two link faults were first missed and caught after the link smoke test gained its credit checks | `tests/cases/mutations.tsv`, `make mutation-test` |
 
 ### Open
 
@@ -99,7 +99,6 @@ Figures name the run record they come from, and the record names its commit.
 | Whole-design place and route | not routed in five attempts at 78% logic fill: router2's overused wires fell to 30,708 and rose again; router1 stalled; a spread heap placement, a slice floorplan and a global core reset did no better | logic fill | `runs/2026-12-20-full-pnr-2.md` |
 | Core clock, whole design | 43.35 MHz estimated after placement of commit `d21b97f`, against 50 MHz; SDRAM 117.04, links 109.13 and 114.13 against 125 and 120 | spread of the slices over the device | `runs/2026-12-20-full-pnr-2.md`, with its placement picture |
 | Four seeds, hold, clock crossings bounded in routed delays, bitstream | not run on the whole design; the checks exist and fail on their bad inputs (`make signoff-test`) | no routed design yet | `runs/2026-12-20-signoff.md` |
-| Each domain's reset in mid-traffic (top-level `resets`) | fails from commit `3cda649` on: after a partition link reset one host command is never answered | the link's receive buffer rework of that commit | `make top-regress` on commit `a013102` (20 of 22 pass; `r2_retire_window`, the other miss, is fixed in `0120fa6`) |
 | Netlist smoke run | 26 of 28 checks pass; the netlist's pins run a few cycles apart from the RTL's from the release of power-on reset on, cause not found | not traced yet | `make flow-netlist-smoke`, specification *Netlist simulation* |
 | Link bring-up after the real power-on hold | neither link trains when the partners send the minimum of 4,096 training flits from time zero, because they finish before the card leaves its 1.31 ms power-on reset; the RTL runs hide it with a 256-cycle hold | a gap in the training rules of the specification | `make flow-netlist-smoke NETLIST_ARGS=` |
 
@@ -107,10 +106,9 @@ Figures name the run record they come from, and the record names its commit.
 
 1. The design is over its LUT budget and fills 78% of the device's logic cells. No attempt has
    routed it (see *Open*), so no clock is shown to meet its target on the full device.
-2. The slice-level link-loss lists differ from the model by one lost line in 3 of 92 runs (one
-   where the slice counts one line more, two where both links are lost at once). An entry that finished
-   in the cycle of the loss was the cause of a fourth and is fixed; these three were not traced
-   to a line.
+2. The slice-level link-loss lists differ from the model by one lost line in 3 to 5 of their 92
+   runs, depending on the RTL version's timing. An entry that finished in the cycle of the loss
+   was one cause and is fixed; the rest were not traced to a line.
 3. Commands from a side whose link is lost are answered by nobody, by design, so the agents'
    outstanding commands at a loss are counted as lost with the link, not answered.
 4. The pipeline model leaves out the slice's claim write and the sweep's port sharing.
@@ -129,7 +127,7 @@ Figures name the run record they come from, and the record names its commit.
     masked write are not tested.
 12. nextpnr gives the global clock trees zero skew and checks no hold; the hold check assumes
     0.3 ns of skew inside one tree.
-13. A planted-fault table of four rows is small; later draws only add rows.
+13. A planted-fault table of seven rows is small; later draws only add rows.
 14. The held-match rule of model finding F4 is built, but in this RTL retirements are at least
     five cycles apart, so two held entries never meet; its assertion was seen to fire only on a
     copy with a 60-cycle hold.
@@ -144,3 +142,12 @@ Figures name the run record they come from, and the record names its commit.
 18. In the netlist run the monitor and the reference model's slice-port checks read the RTL that
     runs beside the netlist, so they reach the netlist only through the equality of the pins,
     which fails (see *Open*).
+19. If a slice's message toward a side is under way at the moment that side's link comes back,
+    the merge has dropped its front while the side was down, and the link would send its tail as
+    a new message. Found by reading; no test produced it.
+20. With the real power-on hold of 1.31 ms, partners that send only the minimum of 4,096
+    training flits from time zero finish before the card can receive, and neither link trains
+    (see *Open*). The training rules of the specification do not cover a card that comes out of
+    reset after its partner has trained.
+21. The deadlock fixed in `3ac86cc` (a header holding the merge while its slice's read engine
+    waits on a memory write) showed only on one seed of one test; no test forces that pattern.
