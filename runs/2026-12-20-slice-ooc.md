@@ -36,6 +36,7 @@ read from the stage Q issue brought the final version back to 58 to 61 MHz over 
 | 9 | merge flag from one registered recall bit | 13,149 | 14,045 | 6,983 | 22 | 58.42 | entry state mux, link-loss step, flag writes |
 | 10 | work queues instead of pickers, loss scan | 10,519 | 11,199 | 6,155 | 22 | 66.88 | stage D reductions, allocation, next compare |
 | 11 | every command in D writes the picked entry, held-match rule | 10,376 | 11,056 | 6,155 | 22 | 74.65 | engine record step |
+| 12 | a header waits for the read engine (deadlock fix), lost-line count at the loss cycle | 10,476 | 11,156 | 6,155 | 22 | 73.95 | not read |
 
 Run 9 is the delivered RTL. Seeds 2 and 3 on the same netlist give 61.46 and 57.96 MHz, so the
 difference between runs 8 and 9 is mostly placement. The critical path of run 9 (seed 1):
@@ -122,3 +123,7 @@ too, in other runs). `make slice-smoke` and `make slicever-smoke` pass.
 Still open: the slice is 10,376 LUT4 against the 7,000 of the budget table. The largest parts
 left are the per-entry tracker fields with their compare (about 4,500 LUTs), stage D's 64-way
 reductions and the line buffer and output data paths.
+
+Run 12 is the RTL of commit `3ac86cc`, with the header of a message with data held until the
+line buffer's read engine serves it (see `runs/2026-12-20-top-sim.md`). Seeds 1 and 2 give
+73.95 and 71.66 MHz; seeds 3 and 4 were not run on it.
