@@ -81,7 +81,7 @@ Figures name the run record they come from, and the record names its commit.
 | Hardware histograms equal to the model's counts at full rate (R5) | 1,381 trace entries, none lost, every histogram word equal | `runs/2026-12-20-trace.md` |
 | Slice ordering loop out of context | 74.65 / 71.42 / 70.74 / 72.05 MHz on seeds 1 to 4 against 67 MHz, 10,376 LUT4 (commit `d21b97f`); 73.95 / 71.66 MHz on seeds 1 and 2 for commit `3ac86cc` | `runs/2026-12-20-slice-ooc.md` |
 | Link at full rate | 30.0 M flits/s a direction with data packets, no message lost under CRC errors | `runs/2026-12-20-link-sim.md` |
-| Link clock out of context | 165.8 / 179.5 / 165.4 / 178.4 MHz on seeds 1 to 4 against 160 MHz; core clock 90.6 MHz or more | `runs/2026-12-20-link-area.md` |
+| Link clock out of context | 161.2 / 169.5 / 180.3 / 179.1 MHz on seeds 1 to 4 against 160 MHz; core clock 101.5 MHz or more (commit `de688b0`) | `runs/2026-12-20-link-area.md` |
 | SDRAM rate and timing | 3.1 to 3.6 M lines/s for every mix, no timing violation in the SDRAM model, refresh gap at most 914 of 976 cycles | `runs/2026-12-20-sdram-smoke.md` |
 | SDRAM controller timing out of context | 177 to 184 MHz on the SDRAM clock and 106 to 116 MHz on the core clock, seeds 1 to 4 | `runs/2026-12-20-sdram-ooc.md` |
 | Router and merge timing out of context | 126.33 MHz against 67 MHz | `runs/2026-12-20-translator-ooc.md` |

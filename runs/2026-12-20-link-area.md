@@ -82,3 +82,20 @@ side, so the drop path is exercised.
   level, as the read enable already did. Out of context the core clock kept 90.6 MHz or more.
 - The receive buffer's tests are the existing ones (random per-class back-pressure in
   `make link-smoke` and `make linkver-regress`); no test was added for the drop path.
+
+## Drain fix
+
+The top-level `resets` test later showed a link that swallowed the first message after
+retraining (see `runs/2026-12-20-top-sim.md`). Commit `de688b0` ends a cut-off transmit message
+when the link is up again. `make -j3 link-ooc-seeds` on that commit:
+
+| Seed | link_clk (MHz) | core_clk (MHz) |
+|---|---|---|
+| 1 | 161.2 | 103.1 |
+| 2 | 169.5 | 104.0 |
+| 3 | 180.3 | 103.2 |
+| 4 | 179.1 | 101.5 |
+
+Synthesis gives 3,657 LUT4, 392 CCU2C, 3,971 FF and 5,101 TRELLIS_COMB. Seed 1 has 1.2 MHz of
+margin. `make link-smoke`, `linkver-smoke` and `linkver-regress` pass.
+
