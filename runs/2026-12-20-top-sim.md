@@ -167,3 +167,6 @@ a time):
 
 `make slicever-regress` on the same RTL: 15 of 17 lists pass; linkloss-1 and linkloss-2 differ
 from the model by one lost line in 5 of their 92 runs (3 to 5 over this session's RTL versions).
+
+`make top-faults` on the same binary: all 10 injected faults are caught, including the new row
+`r5_histograms +r5_force_drop`, which fails "r5: no trace event lost (status 0x0508004a)".
