@@ -2102,34 +2102,6 @@ the netlist run passes ``+partner_first_training=49152`` and the partners send 4
 flits (1.64 ms) the first time and 4,096 after that. ``make flow-netlist-smoke NETLIST_ARGS=``
 shows the stall.
 
-Netlist run results
-^^^^^^^^^^^^^^^^^^^
-
-=============================================== ===============================================
-Step                                            Figure
-=============================================== ===============================================
-Synthesis (``make flow-synth``)                 12 min; 58,582 LUT4, 43,730 TRELLIS_FF,
-                                                1,823 CCU2C, 406 TRELLIS_DPR16X4, 138 DP16KD
-Netlist as Verilog (``make flow-netlist``)      10 s, 103 MB
-Verilator build (``make flow-netlist-build``)   1,248 s and 1,554 s with 3 jobs, 4.7 GB
-Smoke run                                       685 s for 1.97 ms simulated (2.9 us/s)
-Checks                                          26 passed, 2 failed
-=============================================== ===============================================
-
-The card came up on both links with the independent partners, answered all 194 host and 166
-device commands exactly once with their tags, read its ID register over the bridge, left all
-48 touched lines in memory as the model predicts, reported the lost lines that the model counts,
-and broke no SDRAM or bridge chip rule. The two failures are these:
-
-* The netlist's outputs differ from the RTL's in 2,279,397 samples. The first difference is at
-  the release of power-on reset, where the light that shows the core reset stays off on the
-  netlist for the three cycles in which the RTL shows it on. After that the netlist's link,
-  SDRAM and bridge pins run a few cycles apart from the RTL's. The cause is not yet found.
-* Once the two run apart, the RTL beside the netlist samples SDRAM read data at its own times,
-  so the one mismatch that the reference model reports (a host response on line 0x00842 with
-  127 bytes different) comes from the RTL copy, not from the netlist. The slice-level checks of
-  this run therefore show nothing about the netlist.
-
 Simulation models
 ~~~~~~~~~~~~~~~~~
 

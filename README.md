@@ -87,7 +87,7 @@ Figures name the run record they come from, and the record names its commit.
 | SDRAM controller timing out of context | 177 to 184 MHz on the SDRAM clock and 106 to 116 MHz on the core clock, seeds 1 to 4 | `runs/2026-12-20-sdram-ooc.md` |
 | Router and merge timing out of context | 126.33 MHz against 67 MHz | `runs/2026-12-20-translator-ooc.md` |
 | Trace capture timing out of context | 69.65 MHz against 67 MHz, seed 1 | `runs/2026-12-20-trace.md` |
-| Line coverage of the RTL under the top-level regression | 3,709 of 3,882 lines, 95.5%, against 90% (RTL of commit `3cda649`) | `make top-coverage`, specification *Line coverage* |
+| Line coverage of the RTL under the top-level regression | 3,709 of 3,882 lines, 95.5%, against 90% (RTL of commit `3cda649`) | `runs/2026-12-20-coverage-netlist.md` |
 | Pins | every port on its pin with its I/O standard; the pin check passes and each of its 21 bad cases fails | `make platform-pincheck-test` |
 | Four-state run of the top level under Icarus | 24 of 24 control outputs known for 210 us after reset, with idle link pins | `runs/2026-12-20-signoff.md` |
 | Planted faults in CI | six faults drawn (constraints, SDRAM engine, router, slice, link receiver, link package) are caught; one drawn router fault shown equivalent and replaced; two link faults were first missed and caught after the link smoke test gained its credit checks | `tests/cases/mutations.tsv`, `make mutation-test` |
@@ -100,8 +100,8 @@ Figures name the run record they come from, and the record names its commit.
 | Whole-design place and route | not routed in five attempts at 78% logic fill: router2's overused wires fell to 30,708 and rose again; router1 stalled; a spread heap placement, a slice floorplan and a global core reset did no better | logic fill | `runs/2026-12-20-full-pnr-2.md` |
 | Core clock, whole design | 43.35 MHz estimated after placement of commit `d21b97f`, against 50 MHz; SDRAM 117.04, links 109.13 and 114.13 against 125 and 120 | spread of the slices over the device | `runs/2026-12-20-full-pnr-2.md`, with its placement picture |
 | Four seeds, hold, clock crossings bounded in routed delays, bitstream | not run on the whole design; the checks exist and fail on their bad inputs (`make signoff-test`) | no routed design yet | `runs/2026-12-20-signoff.md` |
-| Netlist smoke run | 26 of 28 checks pass; the netlist's pins run a few cycles apart from the RTL's from the release of power-on reset on, cause not found | not traced yet | `make flow-netlist-smoke`, specification *Netlist simulation* |
-| Link bring-up after the real power-on hold | neither link trains when the partners send the minimum of 4,096 training flits from time zero, because they finish before the card leaves its 1.31 ms power-on reset; the RTL runs hide it with a 256-cycle hold | a gap in the training rules of the specification | `make flow-netlist-smoke NETLIST_ARGS=` |
+| Netlist smoke run | 26 of 28 checks pass; the netlist's pins run a few cycles apart from the RTL's from the release of power-on reset on, cause not found | not traced yet | `runs/2026-12-20-coverage-netlist.md` |
+| Link bring-up after the real power-on hold | neither link trains when the partners send the minimum of 4,096 training flits from time zero, because they finish before the card leaves its 1.31 ms power-on reset; the RTL runs hide it with a 256-cycle hold | a gap in the training rules of the specification | `runs/2026-12-20-coverage-netlist.md` |
 
 ### Known issues
 
