@@ -78,7 +78,7 @@ Figures name the run record they come from, and the record names its commit.
 | Sustained rate through the slices | 3.47 to 4.03 M line transfers a second against 2.5 M | `runs/2026-12-20-top-sim.md`, test `random` |
 | Castout-versus-read collisions at every offset, both directions | 804 trials each, all four races | `runs/2026-12-20-top-sim.md`, test `collide` |
 | Directed tests of review findings R1 to R7, R11 and S1 to S6 at the top level | all pass on commit `3ac86cc` | `runs/2026-12-20-top-sim.md`, `runs/2026-12-20-trace.md` |
-| Pulled cable, companion reset and each domain's reset in mid-traffic | top-level `linkloss` and `resets` pass; all 22 top-level tests pass on commit `3ac86cc` | `runs/2026-12-20-top-sim.md` |
+| Pulled cable, companion reset and each domain's reset in mid-traffic | top-level `linkloss` and `resets` pass; all 22 top-level tests pass on commit `3ac86cc`, and again with two other simulator seeds | `runs/2026-12-20-top-sim.md` |
 | Hardware histograms equal to the model's counts at full rate (R5) | 1,381 trace entries, none lost, every histogram word equal | `runs/2026-12-20-trace.md` |
 | Slice ordering loop out of context | 74.65 / 71.42 / 70.74 / 72.05 MHz on seeds 1 to 4 against 67 MHz, 10,376 LUT4 (commit `d21b97f`); 73.95 / 71.66 MHz on seeds 1 and 2 for commit `3ac86cc` | `runs/2026-12-20-slice-ooc.md` |
 | Link at full rate | 30.0 M flits/s a direction with data packets, no message lost under CRC errors | `runs/2026-12-20-link-sim.md` |

@@ -170,3 +170,7 @@ from the model by one lost line in 5 of their 92 runs (3 to 5 over this session'
 
 `make top-faults` on the same binary: all 10 injected faults are caught, including the new row
 `r5_histograms +r5_force_drop`, which fails "r5: no trace event lost (status 0x0508004a)".
+
+The same binary with `+verilator+seed+2` and `+verilator+seed+3` on every test of the list:
+all 44 runs pass (for example `collide` 356 and 380 checks, `r4_castout_race` 190 and 192,
+`resets` 41 and 41), with no failed check.
