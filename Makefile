@@ -15,5 +15,16 @@ BUILD := build
 test:
 	scripts/run_checks.sh
 
+# Release: every full-size result from the committed files, one after another. Each step must
+# pass; flow-seeds reports every seed, and signoff and the bitstream use the committed seed.
+release:
+	$(MAKE) test
+	$(MAKE) model model-planted
+	$(MAKE) slicever-regress linkver-regress top-regress top-faults top-coverage
+	$(MAKE) slice-ooc link-ooc-seeds sdram-ooc translator-ooc trace-ooc
+	$(MAKE) flow-seeds
+	$(MAKE) signoff flow-bit
+	$(MAKE) flow-netlist-smoke
+
 clean:
 	rm -rf $(BUILD)/*

@@ -12,7 +12,7 @@ RTL_SOURCES := rtl/translator/ct_pkg.sv \
 # plain Verilog files hold primitives with parameters, which read_verilog takes
 RTL_VERILOG := $(sort $(wildcard rtl/fpga/*.v rtl/shell/*.v rtl/shell/*/*.v))
 
-.PHONY: flow-synth flow-pack flow-pnr flow-bit flow-seeds flow-release
+.PHONY: flow-synth flow-pack flow-pnr flow-bit flow-seeds
 
 # synthesize only when a source's content changes
 $(FLOW_DIR)/sources.sha: FORCE

@@ -63,6 +63,7 @@ and run records.
 | `make flow-pnr SEED=n` | Whole design through Yosys, nextpnr-ecp5, the timing summary and the placement picture |
 | `make flow-seeds` | Four seeds side by side |
 | `make flow-bit SEED=n` | Bitstream of a routed seed |
+| `make release` | Every run above from the committed files, in order, stopping at the first failure |
 
 ## Status
 
