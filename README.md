@@ -17,8 +17,8 @@ listed in `scripts/checks.txt`, six at a time, prints each as it finishes, and e
 longest check is `flow-pack`, which synthesizes the whole design and packs it for the device.
 
 The last local run of `.ci/run` on a clean clone of commit `5a44dc3`, with an empty HOME,
-ended with `24 passed, 0 failed` in 15 minutes 43 seconds. Later commits change only documents
-and run records.
+ended with `24 passed, 0 failed` in 15 minutes 43 seconds. Later commits change only documents,
+run records and the `release` target of the makefile.
 
 ## Documents
 
