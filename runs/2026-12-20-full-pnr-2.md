@@ -49,6 +49,7 @@ Run 1 estimated the core clock at 37.26 MHz at 95% fill.
 | C | heap, density 0.75, seed 1 | router2 | core estimated at 34.63 MHz after placement; 50,470 overused wires at iteration 4 against 41,830 for B, 46,603 at iteration 10; stopped |
 | D | static and heap, slice regions of `flow/floorplan.py` | router2 | static: strict legalisation had not finished after 40 minutes; heap: "Unable to find legal placement" for a carry-chain cell |
 | E | static, seed 1, netlist with a DCCA inserted on the core reset (its 14,776 flip-flop resets moved to a global network) | router2 | 37,902 overused wires at iteration 5, against 35,006 for B |
+| F | static seeds 1, 3 and 4, static with `--router2-alt-weights`, and heap at its default density, on the netlist of commit `e1bffc7` with a DCCA on the core reset in the top level (61,949 LUTs) | router2 | lowest overuse 33,324 (static, seed 4, iteration 9) and 33,719 (heap, iteration 8), then rising in every run; alternate weights 45,136 at iteration 7; stopped |
 
 ```
 Info:     iter=9 wires=1421711 overused=29865 overuse=30708 archfail=NA
@@ -82,3 +83,8 @@ is estimated at 43.35 MHz after placement, so timing closure at 50 MHz is open a
 
 Routed timing of any clock, hold, the routed crossing bounds, four seeds and the bitstream,
 because no attempt routed.
+
+The last RTL of the session (commit `1e54bc2`, with the deadlock and drain fixes) synthesizes
+to 58,170 LUT4, 1,847 CCU2C (61,864 LUTs), 43,236 flip-flops, 507 TRELLIS_DPR16X4 and 138
+DP16KD; it was not placed and routed to the end.
+
