@@ -97,8 +97,8 @@ Figures name the run record they come from, and the record names its commit.
 
 | Item | Best figure | Cause | Record |
 |---|---|---|---|
-| Size against the budget | 58,321 LUT4 + 1,821 CCU2C (61,963 LUTs against 51,500), 138 EBR against 134 | Each slice takes about 10,500 LUTs against 7,000; the trace takes 28 EBR against 24 because the latency start times are not in the budget | `runs/2026-12-20-full-pnr-2.md` |
-| Whole-design place and route | not routed in five attempts at 78% logic fill: router2's overused wires fell to 30,708 and rose again; router1 stalled; a spread heap placement, a slice floorplan and a global core reset did no better | logic fill | `runs/2026-12-20-full-pnr-2.md` |
+| Size against the budget | 58,170 LUT4 + 1,847 CCU2C (61,864 LUTs against 51,500), 138 EBR against 134 (commit `21e7592`) | Each slice takes about 10,500 LUTs against 7,000; the trace takes 28 EBR against 24 because the latency start times are not in the budget | `runs/2026-12-20-full-pnr-2.md` |
+| Whole-design place and route | not routed in six attempts at 78% logic fill: router2's overused wires fell to 30,708 and rose again; router1 stalled; a spread heap placement, a slice floorplan and a global core reset did no better | logic fill | `runs/2026-12-20-full-pnr-2.md` |
 | Core clock, whole design | 43.35 MHz estimated after placement of commit `d21b97f`, against 50 MHz; SDRAM 117.04, links 109.13 and 114.13 against 125 and 120 | spread of the slices over the device | `runs/2026-12-20-full-pnr-2.md`, with its placement picture |
 | Four seeds, hold, clock crossings bounded in routed delays, bitstream | not run on the whole design; the checks exist and fail on their bad inputs (`make signoff-test`) | no routed design yet | `runs/2026-12-20-signoff.md` |
 | Netlist smoke run | 26 of 28 checks pass; the netlist's pins run a few cycles apart from the RTL's from the release of power-on reset on, cause not found | not traced yet | `runs/2026-12-20-coverage-netlist.md` |

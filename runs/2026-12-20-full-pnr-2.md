@@ -84,7 +84,7 @@ is estimated at 43.35 MHz after placement, so timing closure at 50 MHz is open a
 Routed timing of any clock, hold, the routed crossing bounds, four seeds and the bitstream,
 because no attempt routed.
 
-The last RTL of the session (commit `1e54bc2`, with the deadlock and drain fixes) synthesizes
+The last RTL of the session (commit `21e7592`, with the deadlock and drain fixes) synthesizes
 to 58,170 LUT4, 1,847 CCU2C (61,864 LUTs), 43,236 flip-flops, 507 TRELLIS_DPR16X4 and 138
 DP16KD; it was not placed and routed to the end.
 
