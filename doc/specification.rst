@@ -767,8 +767,10 @@ decided on the side's owning state, and it has given the line back once its reca
 arrived (DATA or CLEAN), once its castout has merged, or when the entry is that side's own
 castout. A live entry of the lost side's own command counts once its decision is complete, that
 is, once it has decided on the side's owning state and waits for no recall answer, whether or
-not the grant has left the card, because the entry's state is what the loss converts. For any
-other line the ownership SRAM gives the state.
+not the grant has left the card, because the entry's state is what the loss converts. A castout
+of the recalled side that has merged into the entry stands for that side's answer, and an entry
+answered with LINK_ERROR (both links lost) owns nothing. A DATA or CLEAN answer counts from the
+cycle in which the slice takes it. For any other line the ownership SRAM gives the state.
 
 An entry of S that was live but not yet decided when S went down is treated as a waiting
 command: it retires without a response, and a castout's data is dropped with the line, which was

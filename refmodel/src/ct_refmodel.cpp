@@ -1038,9 +1038,10 @@ int Model::link_down(int side) {
                       (entry.recall_side == side && !waiting);
     if (owned(entry.state_in) && !given_back) ++lost_[side];
 
-    // the side's own command that has already granted it the line
-    if (entry.command.side == side && entry.phase == Phase::kComplete &&
-        owned(entry.plan.next_state) && !entry.plan.protocol_error)
+    // The side's own command that has already granted it the line. A merged castout of the
+    // recalled side stands for that side's answer, and a LINK_ERROR answer grants nothing.
+    if (entry.command.side == side && (entry.phase == Phase::kComplete || entry.landed) &&
+        owned(entry.plan.next_state) && !entry.plan.protocol_error && !entry.link_error)
       ++lost_[side];
   }
 

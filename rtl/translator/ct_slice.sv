@@ -549,6 +549,19 @@ module ct_slice
   assign answer_beat_take = answer_message && answer_route_valid && (answer_route_drop || answer_write_grant);
   assign rsp_ready        = answer_take || answer_beat_take;
 
+  // A DATA or CLEAN recall answer gives the line back in the cycle it is taken, so its entry
+  // stops waiting at once for the link-loss snapshot, ahead of the engine's own update. A GONE
+  // answer leaves the entry waiting for the castout.
+  logic       answer_accept;
+  logic [5:0] answer_accept_entry;
+  logic [9:0] answer_accept_tag;
+
+  assign answer_accept_tag   = hdr_tag(rsp_data);
+  assign answer_accept       = rsp_valid && answer_take && hdr_opcode(rsp_data) == OP_RECALL_RSP
+                            && hdr_status(rsp_data) != ANS_GONE && !down_port[hdr_side(rsp_data)]
+                            && answer_accept_tag[9:6] == {2'b00, slice_id};
+  assign answer_accept_entry = answer_accept_tag[5:0];
+
   // sort the answer one cycle after it arrives
   assign answer_dropped = answer_valid && (answer_down || (answer_opcode != OP_RECALL_RSP && down_now[answer_side]));
   assign answer_error   = answer_valid && !answer_dropped && answer_opcode != OP_RECALL_RSP;
@@ -1508,6 +1521,8 @@ module ct_slice
           answer_wait[e] <= 1'b0;
         if (merge_late[e])
           answer_wait[e] <= 1'b1;
+        if (answer_accept && answer_accept_entry == 6'(e))
+          answer_wait[e] <= 1'b0;
         if (d_cmd && alloc_onehot[e]) begin
           merge_open[e]   <= 1'b0;
           silent[e]       <= 1'b0;
