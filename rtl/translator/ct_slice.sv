@@ -1559,16 +1559,40 @@ module ct_slice
   logic [1:0][1:0] send_push_kind, send_kind;
   logic [1:0][5:0] send_entry;
 
+  // register the engine's work a cycle before it enters the queues, to keep the queue writes
+  // off the engine's path
+  logic       work_valid, work_response, work_recall, work_castout, work_memory, work_memory_write;
+  logic       work_finish, work_side;
+  logic [5:0] work_entry;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset)
+      work_valid <= 1'b0;
+    else
+      work_valid <= event_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    work_response     <= set_response;
+    work_recall       <= set_recall;
+    work_castout      <= set_castout_send;
+    work_memory       <= set_memory;
+    work_memory_write <= set_memory_write;
+    work_finish       <= set_finish;
+    work_side         <= record_new.side;
+    work_entry        <= event_now.entry;
+  end
+
   always_comb begin
     for (int side = 0; side < 2; side++) begin
       send_push[side]      = 1'b0;
       send_push_kind[side] = KIND_RSP;
-      if (event_valid && !down_now[side]) begin
-        if (set_response && record_new.side == 1'(side)) begin
+      if (work_valid && !down_now[side]) begin
+        if (work_response && work_side == 1'(side)) begin
           send_push[side] = 1'b1;
-        end else if ((set_recall || set_castout_send) && record_new.side != 1'(side)) begin
+        end else if ((work_recall || work_castout) && work_side != 1'(side)) begin
           send_push[side]      = 1'b1;
-          send_push_kind[side] = set_recall ? KIND_RECALL : KIND_CASTOUT;
+          send_push_kind[side] = work_recall ? KIND_RECALL : KIND_CASTOUT;
         end
       end
     end
@@ -1582,7 +1606,7 @@ module ct_slice
       .kill        (1'b0),
       .flush       (loss[side]),
       .push        (send_push[side]),
-      .push_data   ({event_now.entry, send_push_kind[side]}),
+      .push_data   ({work_entry, send_push_kind[side]}),
       .pop         (send_issue[side]),
       .empty       (send_empty[side]),
       .full        (send_full[side]),
@@ -1616,8 +1640,8 @@ module ct_slice
     .reset       (reset),
     .kill        (1'b0),
     .flush       (1'b0),
-    .push        (event_valid && set_memory),
-    .push_data   ({event_now.entry, set_memory_write}),
+    .push        (work_valid && work_memory),
+    .push_data   ({work_entry, work_memory_write}),
     .pop         (memory_pop),
     .empty       (memory_empty),
     .full        (memory_full),
@@ -1630,8 +1654,8 @@ module ct_slice
     .reset       (reset),
     .kill        (1'b0),
     .flush       (1'b0),
-    .push        (event_valid && set_finish),
-    .push_data   (event_now.entry),
+    .push        (work_valid && work_finish),
+    .push_data   (work_entry),
     .pop         (finish_pop),
     .empty       (finish_empty),
     .full        (finish_full),
@@ -1643,9 +1667,9 @@ module ct_slice
 `ifndef SYNTHESIS
   /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge clk) begin
-    if (!reset && event_valid && set_memory && memory_full)
+    if (!reset && work_valid && work_memory && memory_full)
       $fatal(1, "ct_slice: memory job queue overflowed");
-    if (!reset && event_valid && set_finish && finish_full)
+    if (!reset && work_valid && work_finish && finish_full)
       $fatal(1, "ct_slice: finish queue overflowed");
   end
   /* verilator lint_on SYNCASYNCNET */
