@@ -81,7 +81,6 @@ Figures name the run record they come from, and the record names its commit.
 | Directed tests of review findings R1 to R7, R11 and S1 to S6 at the top level | all pass on commit `3ac86cc` | `runs/2026-12-20-top-sim.md`, `runs/2026-12-20-trace.md` |
 | Pulled cable, companion reset and each domain's reset in mid-traffic | top-level `linkloss` and `resets` pass; all 22 top-level tests pass on commit `3ac86cc`, and again with two other simulator seeds | `runs/2026-12-20-top-sim.md` |
 | Hardware histograms equal to the model's counts at full rate (R5) | 1,381 trace entries, none lost, every histogram word equal | `runs/2026-12-20-trace.md` |
-| Slice ordering loop out of context | 74.65 / 71.42 / 70.74 / 72.05 MHz on seeds 1 to 4 against 67 MHz, 10,376 LUT4 (commit `d21b97f`); 73.95 / 71.66 MHz on seeds 1 and 2 for commit `3ac86cc` | `runs/2026-12-20-slice-ooc.md` |
 | Link at full rate | 30.0 M flits/s a direction with data packets, no message lost under CRC errors | `runs/2026-12-20-link-sim.md` |
 | Link clock out of context | 161.2 / 169.5 / 180.3 / 179.1 MHz on seeds 1 to 4 against 160 MHz; core clock 101.5 MHz or more (commit `de688b0`) | `runs/2026-12-20-link-area.md` |
 | SDRAM rate and timing | 3.1 to 3.6 M lines/s for every mix, no timing violation in the SDRAM model, refresh gap at most 914 of 976 cycles | `runs/2026-12-20-sdram-smoke.md` |
@@ -97,6 +96,7 @@ Figures name the run record they come from, and the record names its commit.
 
 | Item | Best figure | Cause | Record |
 |---|---|---|---|
+| Slice ordering loop out of context | 72.00 / 66.97 / 62.18 / 72.27 MHz on seeds 1 to 4 against 67 MHz for commit `12c59c9`; all four seeds met at commit `d21b97f` (70.74 to 74.65 MHz) | placement: the ordering loop on seed 2, a long route from stage D to an ownership block on seed 3 | `runs/2026-12-20-slice-ooc.md` |
 | Size against the budget | 58,170 LUT4 + 1,847 CCU2C (61,864 LUTs against 51,500), 138 EBR against 134 (commit `21e7592`) | Each slice takes about 10,500 LUTs against 7,000; the trace takes 28 EBR against 24 because the latency start times are not in the budget | `runs/2026-12-20-full-pnr-2.md` |
 | Whole-design place and route | not routed in six attempts at 78% logic fill: router2's overused wires fell to 30,708 and rose again; router1 stalled; a spread heap placement, a slice floorplan and a global core reset did no better | logic fill | `runs/2026-12-20-full-pnr-2.md` |
 | Core clock, whole design | 43.35 MHz estimated after placement of commit `d21b97f`, against 50 MHz; SDRAM 117.04, links 109.13 and 114.13 against 125 and 120 | spread of the slices over the device | `runs/2026-12-20-full-pnr-2.md`, with its placement picture |
@@ -108,9 +108,10 @@ Figures name the run record they come from, and the record names its commit.
 
 1. The design is over its LUT budget and fills 78% of the device's logic cells. No attempt has
    routed it (see *Open*), so no clock is shown to meet its target on the full device.
-2. The slice-level link-loss lists differ from the model by one lost line in 3 to 5 of their 92
-   runs, depending on the RTL version's timing. An entry that finished in the cycle of the loss
-   was one cause and is fixed; the rest were not traced to a line.
+2. The lost-line counts of the slices and the model now agree in all 92 slice-level link-loss
+   runs, after three fixes at the loss edge (commits `a013102` and `47a421a`). Two of the three
+   were in the model's rule, so the count is a definition that the specification now states,
+   not an independent check of it.
 3. Commands from a side whose link is lost are answered by nobody, by design, so the agents'
    outstanding commands at a loss are counted as lost with the link, not answered.
 4. The pipeline model leaves out the slice's claim write and the sweep's port sharing.

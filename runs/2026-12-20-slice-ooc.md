@@ -37,6 +37,8 @@ read from the stage Q issue brought the final version back to 58 to 61 MHz over 
 | 10 | work queues instead of pickers, loss scan | 10,519 | 11,199 | 6,155 | 22 | 66.88 | stage D reductions, allocation, next compare |
 | 11 | every command in D writes the picked entry, held-match rule | 10,376 | 11,056 | 6,155 | 22 | 74.65 | engine record step |
 | 12 | a header waits for the read engine (deadlock fix), lost-line count at the loss cycle | 10,476 | 11,156 | 6,155 | 22 | 73.95 | not read |
+| 13 | a DATA or CLEAN recall answer ends its entry's wait when it is taken | 10,749 | not kept | not kept | 22 | 72.20 | engine record step into the finish queue write |
+| 14 | the engine's work registered before the queues | 10,591 | not kept | 6,155 | 22 | 72.00 | see below |
 
 Run 9 is the delivered RTL. Seeds 2 and 3 on the same netlist give 61.46 and 57.96 MHz, so the
 difference between runs 8 and 9 is mostly placement. The critical path of run 9 (seed 1):
@@ -127,3 +129,21 @@ reductions and the line buffer and output data paths.
 Run 12 is the RTL of commit `3ac86cc`, with the header of a message with data held until the
 line buffer's read engine serves it (see `runs/2026-12-20-top-sim.md`). Seeds 1 and 2 give
 73.95 and 71.66 MHz; seeds 3 and 4 were not run on it.
+
+Runs 13 and 14 are the last two changes of the session (commits `47a421a` and `12c59c9`). Run 13
+gave 72.20 and 66.09 MHz on seeds 1 and 2, with seed 2 limited by the engine's record step
+ending in the finish queue's write enable, so run 14 registers the engine's work before it
+enters the queues. Run 14 on seeds 1 to 4:
+
+| Seed | MHz | Limiting path |
+|---|---|---|
+| 1 | 72.00 | |
+| 2 | 66.97 | ordering loop: match flags, reductions, allocation, next compare (14.93 ns) |
+| 3 | 62.18 | stage D's retire decision into the write enable register of an ownership block 31 columns away (16.08 ns, 12.3 ns of it routing) |
+| 4 | 72.27 | |
+
+So the final slice meets 67 MHz on seeds 1 and 4 only. Seed 2 misses by 0.03 MHz in the loop
+that run 11 had brought to 70.7 MHz or more, and seed 3 by a long route from stage D to the
+ownership blocks, which the placer spread over the device. By reading the RTL, runs 13 and 14
+did not change the logic of either path, so the misses come from placement; neither was fixed.
+

@@ -174,3 +174,7 @@ from the model by one lost line in 5 of their 92 runs (3 to 5 over this session'
 The same binary with `+verilator+seed+2` and `+verilator+seed+3` on every test of the list:
 all 44 runs pass (for example `collide` 356 and 380 checks, `r4_castout_race` 190 and 192,
 `resets` 41 and 41), with no failed check.
+
+After the last changes (lost-line counting at the loss edge in `47a421a`, registered queue
+pushes in `12c59c9`), the binary of `12c59c9` passes all 22 tests of the list again, five at a
+time, and `make slicever-regress` passes all 17 lists, including all 92 link-loss runs.
