@@ -78,8 +78,8 @@ Figures name the run record they come from, and the record names its commit.
 | Top-level smoke run on the real pins against the reference model | 351 commands, CRC errors both ways, a commanded link reset; final states, memory and lost-line counts agree | `runs/2026-12-20-top-sim.md` |
 | Sustained rate through the slices | 3.47 to 4.03 M line transfers a second against 2.5 M | `runs/2026-12-20-top-sim.md`, test `random` |
 | Castout-versus-read collisions at every offset, both directions | 804 trials each, all four races | `runs/2026-12-20-top-sim.md`, test `collide` |
-| Directed tests of review findings R1 to R7, R11 and S1 to S6 at the top level | all pass on commit `3ac86cc` | `runs/2026-12-20-top-sim.md`, `runs/2026-12-20-trace.md` |
-| Pulled cable, companion reset and each domain's reset in mid-traffic | top-level `linkloss` and `resets` pass; all 22 top-level tests pass on commit `3ac86cc`, and again with two other simulator seeds | `runs/2026-12-20-top-sim.md` |
+| Directed tests of review findings R1 to R7, R11 and S1 to S6 at the top level | all pass on commits `3ac86cc` and `12c59c9` | `runs/2026-12-20-top-sim.md`, `runs/2026-12-20-trace.md` |
+| Pulled cable, companion reset and each domain's reset in mid-traffic | top-level `linkloss` and `resets` pass; all 22 top-level tests pass on commits `3ac86cc` (also with two other simulator seeds) and `12c59c9` | `runs/2026-12-20-top-sim.md` |
 | Hardware histograms equal to the model's counts at full rate (R5) | 1,381 trace entries, none lost, every histogram word equal | `runs/2026-12-20-trace.md` |
 | Link at full rate | 30.0 M flits/s a direction with data packets, no message lost under CRC errors | `runs/2026-12-20-link-sim.md` |
 | Link clock out of context | 161.2 / 169.5 / 180.3 / 179.1 MHz on seeds 1 to 4 against 160 MHz; core clock 101.5 MHz or more (commit `de688b0`) | `runs/2026-12-20-link-area.md` |
