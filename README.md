@@ -16,9 +16,9 @@ listed in `scripts/checks.txt`, six at a time, prints each as it finishes, and e
 `N passed, N failed`. Each check is a make target and leaves its log in `build/checks/`. The
 longest check is `flow-pack`, which synthesizes the whole design and packs it for the device.
 
-The last local run of `.ci/run` on a clean clone of commit `5a44dc3`, with an empty HOME,
-ended with `24 passed, 0 failed` in 15 minutes 43 seconds. Later commits change only documents,
-run records and the `release` target of the makefile.
+The last local run of `.ci/run` on a clean clone of commit `12c59c9`, with an empty HOME,
+ended with `24 passed, 0 failed` in 12 minutes 49 seconds. Later commits change only documents
+and run records.
 
 ## Documents
 
