@@ -86,5 +86,7 @@ because no attempt routed.
 
 The last RTL of the session (commit `21e7592`, with the deadlock and drain fixes) synthesizes
 to 58,170 LUT4, 1,847 CCU2C (61,864 LUTs), 43,236 flip-flops, 507 TRELLIS_DPR16X4 and 138
-DP16KD; it was not placed and routed to the end.
+DP16KD. Placed with the heap placer (seed 1) and the static placer (seed 4) and routed with
+router2, it had 44,501 and 39,693 overused wires at iterations 11 and 10, and both runs were
+stopped.
 
