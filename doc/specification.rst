@@ -16,6 +16,13 @@ clock divider only through wrappers whose FPGA bodies are kept apart, and it use
 The prototype shell holds what exists only on the board: the two links, the SDRAM controller,
 the USB bridge, the PLL, the resets, the I/O cells and the top level ``chagres_top``.
 
+The memory wrapper ``ct_ram_sdp`` has one write port and one read port on one clock, with read
+data one cycle after the read enable (two with its output register) and held until the next
+read. A read of the word that is written in the same cycle returns undefined data, and no user
+relies on it. The FPGA body tells Yosys so (``no_rw_check``), which saves a write register and a
+bypass multiplexer on every block RAM, and in simulation such a read returns the complement of
+the stored word, so that a user that relied on it would fail its tests.
+
 A host command arrives on the host link, passes its CRC check and the speed bridge into the core
 clock, and reaches the router, which hashes the line address to one slice. The slice checks the
 address, serializes the command against every other command for the line, reads or writes
@@ -80,7 +87,8 @@ latency histogram uses 768 of its 1,024 words, and the start times need the full
 because a latency has no upper bound. The smaller queues are distributed RAM: the trace's record
 queue (16 records of 381 bits), the link's transmit speed buffer (16 x 129 bits), the SDRAM
 command queue (16 commands), its write crossing (32 x 64 bits, two lines) and its acknowledge
-queue (8 entries).
+queue (8 entries). Each slice also keeps the links of its waiter lists (64 entries x 6 bits) in
+distributed RAM.
 
 The tracker has 64 entries per slice, 8 of which are reserved for the WB class. A REQ command is
 accepted only while more than 8 entries are free, so the write-back reserve holds 8 castouts,
@@ -458,7 +466,10 @@ Kind       Reported when
 ========== ============================================================================
 
 Commands answered ahead of the pipeline (an address error, an opcode that the side may not send
-or an opcode of the wrong class) never reach D and are not reported. The entry that is passed a
+or an opcode of the wrong class) never reach D and are not reported. The slice answers these
+input errors, and a message other than a recall answer on the RSP input, one at a time for both
+sides, in the order REQ, WB, RSP, each once the output toward its side has an empty header
+register. The entry that is passed a
 line is chosen when the previous entry completes, so a WB command decided in D up to 6 cycles
 before the wake can still wait behind the woken REQ command. A WB command that waited longer is
 always passed the line first.
@@ -1812,6 +1823,14 @@ holds its destination from a message's header to its last beat, and the read eng
 the slice's memory writes, which wait on the SDRAM controller's grant order across the slices.
 A header sent ahead of its engine could hold the merge while the engine waits on a memory write
 that waits on another slice whose message waits on the merge.
+
+The line buffer's read data stays at the block RAM output until the next read, so the slice
+streams a message's data from that output without a beat register. A read is issued only when
+the output is empty or its beat is taken in the same cycle, and the read engine stays with one
+output or with the memory write stream until that client has taken the last beat. Each output
+has one header register, which is loaded only while it is empty. The memory write data
+(``mem_wr_data``) is the read output itself. The RAM wrapper must therefore hold its read data
+while no read is enabled, in silicon as on the FPGA.
 
 The device adapter checks the header of every message from the partition link. It passes
 RD_OWN, RD_NC and WR_FULL on REQ, CO_DIRTY and CO_CLEAN on WB and RECALL_RSP on RSP, unchanged.

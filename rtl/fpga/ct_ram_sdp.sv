@@ -18,8 +18,10 @@ module ct_ram_sdp #(
 
   localparam int LANE_WIDTH = WIDTH / LANES;
 
-  // Yosys maps this onto DP16KD blocks, which have no reset on the array
-  (* ram_style = "block" *) logic [WIDTH-1:0] store [1 << DEPTH_LOG2];
+  // Yosys maps this onto DP16KD blocks, which have no reset on the array. A read of the word
+  // written in the same cycle is undefined for the wrapper's users, so no_rw_check keeps Yosys
+  // from adding a write register and a bypass multiplexer to give it a defined value.
+  (* ram_style = "block", no_rw_check *) logic [WIDTH-1:0] store [1 << DEPTH_LOG2];
 
   logic [WIDTH-1:0] read_word;
 
@@ -34,6 +36,12 @@ module ct_ram_sdp #(
   always_ff @(posedge clk) begin
     if (rd_en)
       read_word <= store[rd_addr];
+`ifndef SYNTHESIS
+    // Return the complement of the stored word in simulation, so that a user that relies on
+    // this undefined read fails its tests.
+    if (rd_en && wr_en && rd_addr == wr_addr)
+      read_word <= ~store[rd_addr];
+`endif
   end
 
   generate

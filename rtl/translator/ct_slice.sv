@@ -134,7 +134,6 @@ module ct_slice
     logic        wb;
     logic        head;
     logic        tail;
-    logic [5:0]  next;
     logic [16:0] index;
     logic        side;
     logic [2:0]  command;
@@ -676,7 +675,7 @@ module ct_slice
   logic [5:0]         alloc_index;
   logic               d_alloc, d_cmd;
   logic [ENTRIES-1:0] same_line;
-  logic [ENTRIES-1:0] m_live, m_held, m_wb_head, m_req_head, m_wb_tail, m_req_tail, a_onehot;
+  logic [ENTRIES-1:0] m_live, m_held, m_wb_head, m_req_head, m_tail, a_onehot;
   logic [1:0]         sram_state;
 
   always_ff @(posedge clk or posedge reset) begin
@@ -712,8 +711,7 @@ module ct_slice
       m_held[e]     <= same_line[e] && track_next[e].held;
       m_wb_head[e]  <= same_line[e] && track_next[e].waiting && track_next[e].wb && track_next[e].head;
       m_req_head[e] <= same_line[e] && track_next[e].waiting && !track_next[e].wb && track_next[e].head;
-      m_wb_tail[e]  <= same_line[e] && track_next[e].waiting && track_next[e].wb && track_next[e].tail;
-      m_req_tail[e] <= same_line[e] && track_next[e].waiting && !track_next[e].wb && track_next[e].tail;
+      m_tail[e]     <= same_line[e] && track_next[e].waiting && track_next[e].wb == c_op.wb && track_next[e].tail;
       a_onehot[e]   <= c_op.fin && c_op.entry == 6'(e);
     end
   end
@@ -723,12 +721,12 @@ module ct_slice
 
   logic               live_hit, held_hit, wb_head_hit, req_head_hit, merge_hit;
   logic [1:0]         live_state, held_state, fin_state, line_state;
-  logic [ENTRIES-1:0] wake_onehot, tail_onehot;
+  logic [ENTRIES-1:0] wake_onehot;
   logic               wake_side, wake_tail, wake_silent;
   logic [2:0]         wake_command;
   logic [1:0]         waiter_side, waiter_silent;
   logic [1:0][2:0]    waiter_command;
-  logic [5:0]         wake_next, wake_index;
+  logic [5:0]         wake_index, tail_index;
   logic               act_merge, act_queue, act_live, act_wake, act_retire;
   logic               decide_side_now;
   verdict_t           verdict;
@@ -743,8 +741,7 @@ module ct_slice
     wb_head_hit       = |m_wb_head;
     req_head_hit      = |m_req_head;
     wake_onehot       = wb_head_hit ? m_wb_head : m_req_head;
-    tail_onehot       = d_op.wb ? m_wb_tail : m_req_tail;
-    list_empty        = !(|tail_onehot);
+    list_empty        = !(|m_tail);
     live_state        = '0;
     held_state        = '0;
     fin_state         = '0;
@@ -754,7 +751,6 @@ module ct_slice
     waiter_silent     = '0;
     waiter_command    = '0;
     wake_tail         = 1'b0;
-    wake_next         = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       live_state        |= {2{m_live[e]}} & track[e].state;
       held_state        |= {2{m_held[e]}} & track[e].state;
@@ -768,7 +764,6 @@ module ct_slice
       waiter_command[0]   |= {3{m_req_head[e]}} & track[e].command;
       waiter_command[1]   |= {3{m_wb_head[e]}} & track[e].command;
       wake_tail         |= wake_onehot[e] && track[e].tail;
-      wake_next         |= {6{wake_onehot[e]}} & track[e].next;
     end
     wake_side    = waiter_side[wb_head_hit];
     wake_silent  = waiter_silent[wb_head_hit];
@@ -903,15 +898,36 @@ module ct_slice
 
   assign freed_hold = hold_valid[3];
 
+  // Only the three flags that make an entry busy are reset. The other fields are written when the
+  // entry is allocated and are read only while a flag is set.
+  logic [ENTRIES-1:0] track_live, track_waiting, track_held;
+  track_t             track_fields [ENTRIES];
+
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      for (int e = 0; e < ENTRIES; e++)
-        track[e] <= '0;
+      track_live    <= '0;
+      track_waiting <= '0;
+      track_held    <= '0;
     end else begin
-      for (int e = 0; e < ENTRIES; e++)
-        track[e] <= track_next[e];
+      for (int e = 0; e < ENTRIES; e++) begin
+        track_live[e]    <= track_next[e].live;
+        track_waiting[e] <= track_next[e].waiting;
+        track_held[e]    <= track_next[e].held;
+      end
     end
   end
+
+  always_ff @(posedge clk)
+    for (int e = 0; e < ENTRIES; e++)
+      track_fields[e] <= track_next[e];
+
+  always_comb
+    for (int e = 0; e < ENTRIES; e++) begin
+      track[e]         = track_fields[e];
+      track[e].live    = track_live[e];
+      track[e].waiting = track_waiting[e];
+      track[e].held    = track_held[e];
+    end
 
   // ---------------------------------------------------------------------------------------------
   // Event sources, one event a cycle into the engine; stage D always goes first
@@ -1432,17 +1448,27 @@ module ct_slice
       state_late        <= '0;
       merge_late_recall <= 1'b0;
       head_late_valid   <= 1'b0;
-      head_late_entry   <= '0;
     end else begin
       state_late        <= act_live ? alloc_onehot : act_wake ? wake_onehot : '0;
       merge_late_recall <= verdict.recall && (act_live || act_wake) && !(act_wake ? wake_quiet : cmd_quiet);
       head_late_valid   <= act_wake && !wake_tail;
-      head_late_entry <= wake_next;
     end
   end
 
   always_ff @(posedge clk)
     state_late_value <= (act_wake ? wake_quiet : cmd_quiet) ? line_state : verdict.state;
+
+  // The waiter list links are kept in distributed RAM. The link of a woken entry is read in the
+  // cycle after stage D through the entry index registered for the engine.
+  logic [5:0] next_link [ENTRIES];
+
+  assign tail_index = index_of(m_tail);
+
+  always_ff @(posedge clk)
+    if (act_queue && !list_empty)
+      next_link[tail_index] <= alloc_index;
+
+  assign head_late_entry = next_link[d_event.entry];
 
   // the verdict drives one flop here rather than one per entry
   assign merge_late = state_late & {ENTRIES{merge_late_recall}};
@@ -1473,10 +1499,8 @@ module ct_slice
         n.side    = d_op.side;
         n.command = d_op.command;
       end
-      if (act_queue && tail_onehot[e]) begin
+      if (act_queue && m_tail[e])
         n.tail = 1'b0;
-        n.next = alloc_index;
-      end
       if (d_valid && d_op.fin && a_onehot[e]) begin
         n.live = 1'b0;
         n.held = act_retire;
@@ -1494,57 +1518,59 @@ module ct_slice
   // ---------------------------------------------------------------------------------------------
   // Entry flags and work records
 
+  // Only the loss marks are reset, because the loss scan reads every entry. The other flags are
+  // cleared when their entry is allocated and read only while it is busy.
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      merge_open    <= '0;
-      silent        <= '0;
-      loss_pending  <= '0;
-      loss_waiting  <= '0;
-      answer_wait   <= '0;
+      loss_pending <= '0;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
-        // event engine
-        if (event_onehot[e]) begin
-          if (new_silent)
-            silent[e] <= 1'b1;
-          if (clear_merge)
-            merge_open[e] <= 1'b0;
-          if (clear_loss)
-            loss_pending[event_now.side][e] <= 1'b0;
-          answer_wait[e] <= waits_answer;
-        end
-
-        // stage D
-        if (merge_late[e])
-          merge_open[e] <= 1'b1;
-        if ((d_cmd && alloc_onehot[e]) || (act_wake && wake_onehot[e]))
-          answer_wait[e] <= 1'b0;
-        if (merge_late[e])
-          answer_wait[e] <= 1'b1;
-        if (answer_accept && answer_accept_entry == 6'(e))
-          answer_wait[e] <= 1'b0;
-        if (d_cmd && alloc_onehot[e]) begin
-          merge_open[e]   <= 1'b0;
-          silent[e]       <= 1'b0;
+        if (event_onehot[e] && clear_loss)
+          loss_pending[event_now.side][e] <= 1'b0;
+        if ((d_cmd && alloc_onehot[e]) || (d_valid && d_op.fin && a_onehot[e])) begin
           loss_pending[0][e] <= 1'b0;
           loss_pending[1][e] <= 1'b0;
         end
-        if (act_merge && m_live[e]) begin
-          merge_open[e]  <= 1'b0;
-          answer_wait[e] <= 1'b0;
-        end
-        if (d_valid && d_op.fin && a_onehot[e]) begin
-          loss_pending[0][e] <= 1'b0;
-          loss_pending[1][e] <= 1'b0;
-        end
-
-        // link loss
         for (int side = 0; side < 2; side++)
-          if (loss[side] && (track[e].live || track[e].waiting) && !(d_valid && d_op.fin && a_onehot[e])) begin
+          if (loss[side] && (track[e].live || track[e].waiting) && !(d_valid && d_op.fin && a_onehot[e]))
             loss_pending[side][e] <= 1'b1;
-            loss_waiting[side][e] <= (answer_wait[e] || merge_late[e]) && !(act_merge && m_live[e]);
-          end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      // event engine
+      if (event_onehot[e]) begin
+        if (new_silent)
+          silent[e] <= 1'b1;
+        if (clear_merge)
+          merge_open[e] <= 1'b0;
+        answer_wait[e] <= waits_answer;
+      end
+
+      // stage D
+      if (merge_late[e])
+        merge_open[e] <= 1'b1;
+      if ((d_cmd && alloc_onehot[e]) || (act_wake && wake_onehot[e]))
+        answer_wait[e] <= 1'b0;
+      if (merge_late[e])
+        answer_wait[e] <= 1'b1;
+      if (answer_accept && answer_accept_entry == 6'(e))
+        answer_wait[e] <= 1'b0;
+      if (d_cmd && alloc_onehot[e]) begin
+        merge_open[e] <= 1'b0;
+        silent[e]     <= 1'b0;
+      end
+      if (act_merge && m_live[e]) begin
+        merge_open[e]  <= 1'b0;
+        answer_wait[e] <= 1'b0;
+      end
+
+      // link loss
+      for (int side = 0; side < 2; side++)
+        if (loss[side] && (track[e].live || track[e].waiting) && !(d_valid && d_op.fin && a_onehot[e]))
+          loss_waiting[side][e] <= (answer_wait[e] || merge_late[e]) && !(act_merge && m_live[e]);
     end
   end
 
@@ -1910,38 +1936,37 @@ module ct_slice
 
   assign read_landed = memory_beat && mem_rd_last;
 
-  // bursts out: host, device, memory write
-  logic [2:0]      burst_request, burst_space, burst_done, beat_valid;
+  // Bursts out: host, device, memory write. The read output holds a beat until its client takes
+  // it, and a burst ends when its last beat is taken, so no client needs a beat register.
+  logic [2:0]      burst_request, beat_valid, beat_take;
   logic [2:0][5:0] burst_slot;
   logic            burst_active;
   logic [1:0]      burst_client, burst_last_client;
   logic [3:0]      burst_issued;
-  logic            burst_return, burst_return_last;
-  logic [1:0]      burst_return_client;
-  logic            mem_wr_skid_ready;
-  logic            mem_wr_space;
+  logic            beat_held, beat_last;
 
   assign burst_request[2] = !write_job_empty;
   assign burst_slot[2]    = write_job_slot;
-  assign burst_space[2]   = mem_wr_space;
-  assign write_job_pop    = burst_done[2];
+  assign write_job_pop    = beat_take[2] && beat_last;
 
-  assign buffer_read         = burst_active && !burst_issued[3] && burst_space[burst_client];
+  assign buffer_read         = burst_active && !burst_issued[3] && (!beat_held || beat_take != '0);
   assign buffer_read_address = {burst_slot[burst_client], burst_issued[2:0]};
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
-      burst_active        <= 1'b0;
-      burst_client        <= '0;
-      burst_last_client   <= 2'd2;
-      burst_issued        <= '0;
-      burst_return        <= 1'b0;
-      burst_return_last   <= 1'b0;
-      burst_return_client <= '0;
+      burst_active      <= 1'b0;
+      burst_client      <= '0;
+      burst_last_client <= 2'd2;
+      burst_issued      <= '0;
+      beat_held         <= 1'b0;
+      beat_last         <= 1'b0;
     end else begin
-      burst_return        <= buffer_read;
-      burst_return_last   <= buffer_read && burst_issued == 4'd7;
-      burst_return_client <= burst_client;
+      if (buffer_read) begin
+        beat_held <= 1'b1;
+        beat_last <= burst_issued == 4'd7;
+      end else if (beat_take != '0) begin
+        beat_held <= 1'b0;
+      end
       if (!burst_active) begin
         for (int step = 3; step >= 1; step--) begin
           automatic logic [1:0] client = 2'((32'(burst_last_client) + step) % 3);
@@ -1954,7 +1979,7 @@ module ct_slice
       end else begin
         if (buffer_read)
           burst_issued <= burst_issued + 1'b1;
-        if (burst_return && burst_return_last) begin
+        if (beat_take != '0 && beat_last) begin
           burst_active      <= 1'b0;
           burst_last_client <= burst_client;
         end
@@ -1962,64 +1987,55 @@ module ct_slice
     end
   end
 
-  always_comb begin
-    for (int client = 0; client < 3; client++) begin
-      beat_valid[client] = burst_return && burst_return_client == 2'(client);
-      burst_done[client] = beat_valid[client] && burst_return_last;
-    end
-  end
+  always_comb
+    for (int client = 0; client < 3; client++)
+      beat_valid[client] = beat_held && burst_client == 2'(client);
 
-  // memory write data
-  assign mem_wr_space = mem_wr_ready || !mem_wr_valid || (mem_wr_skid_ready && !beat_valid[2]);
-
-  ct_translator_skid #(.WIDTH(129)) memory_write_stream (
-    .clk       (clk),
-    .reset     (reset),
-    .in_valid  (beat_valid[2]),
-    .in_ready  (mem_wr_skid_ready),
-    .in_data   ({burst_return_last, buffer_read_data}),
-    .out_valid (mem_wr_valid),
-    .out_ready (mem_wr_ready),
-    .out_data  ({mem_wr_last, mem_wr_data})
-  );
+  // memory write data straight from the read output
+  assign mem_wr_valid = beat_valid[2];
+  assign mem_wr_data  = buffer_read_data;
+  assign mem_wr_last  = beat_last;
+  assign beat_take[2] = mem_wr_valid && mem_wr_ready;
 
   // ---------------------------------------------------------------------------------------------
   // Outputs to host and device
 
-  logic [1:0] error_valid, error_ready;
-  logic [1:0][1:0] error_status;
-  logic [1:0][9:0] error_tag;
-  logic [1:0][37:0] error_address;
-  logic [1:0] error_from_req, error_from_wb, error_from_answer;
+  logic [1:0]  error_valid, error_ready;
+  logic        error_from_req, error_from_wb, error_from_answer, error_side, error_taken;
+  logic [1:0]  error_status;
+  logic [9:0]  error_tag;
+  logic [37:0] error_address;
 
-  // answer input errors, one source at a time per side
+  // Answer input errors one at a time, for either side. They are rare, so one set of fields
+  // serves both outputs.
   always_comb begin
-    for (int side = 0; side < 2; side++) begin
-      error_from_req[side]    = head_valid[REQ] && head_answer[REQ] && !down_now[side] && head_side[REQ] == 1'(side);
-      error_from_wb[side]     = !error_from_req[side] && head_valid[WB] && head_answer[WB] && !down_now[side]
-                             && head_side[WB] == 1'(side);
-      error_from_answer[side] = !error_from_req[side] && !error_from_wb[side] && answer_error
-                             && answer_side == 1'(side);
-      error_valid[side]       = error_from_req[side] || error_from_wb[side] || error_from_answer[side];
-      if (error_from_req[side]) begin
-        error_status[side]  = head_status[REQ];
-        error_tag[side]     = head_tag[REQ];
-        error_address[side] = head_address[REQ];
-      end else if (error_from_wb[side]) begin
-        error_status[side]  = head_status[WB];
-        error_tag[side]     = head_tag[WB];
-        error_address[side] = head_address[WB];
-      end else begin
-        error_status[side]  = ST_PROT_ERROR;
-        error_tag[side]     = answer_tag;
-        error_address[side] = answer_address;
-      end
+    error_from_req    = head_valid[REQ] && head_answer[REQ] && !down_now[head_side[REQ]];
+    error_from_wb     = !error_from_req && head_valid[WB] && head_answer[WB] && !down_now[head_side[WB]];
+    error_from_answer = !error_from_req && !error_from_wb && answer_error;
+    if (error_from_req) begin
+      error_side    = head_side[REQ];
+      error_status  = head_status[REQ];
+      error_tag     = head_tag[REQ];
+      error_address = head_address[REQ];
+    end else if (error_from_wb) begin
+      error_side    = head_side[WB];
+      error_status  = head_status[WB];
+      error_tag     = head_tag[WB];
+      error_address = head_address[WB];
+    end else begin
+      error_side    = answer_side;
+      error_status  = ST_PROT_ERROR;
+      error_tag     = answer_tag;
+      error_address = answer_address;
     end
+    error_valid[SIDE_HOST]   = (error_from_req || error_from_wb || error_from_answer) && error_side == SIDE_HOST;
+    error_valid[SIDE_DEVICE] = (error_from_req || error_from_wb || error_from_answer) && error_side == SIDE_DEVICE;
   end
 
-  assign head_answered[REQ] = |(error_ready & error_from_req);
-  assign head_answered[WB]  = |(error_ready & error_from_wb);
-  assign answer_errored     = |(error_ready & error_from_answer);
+  assign error_taken        = error_ready != 2'b00;
+  assign head_answered[REQ] = error_taken && error_from_req;
+  assign head_answered[WB]  = error_taken && error_from_wb;
+  assign answer_errored     = error_taken && error_from_answer;
 
   ct_slice_output #(.SIDE(SIDE_HOST)) host_output (
     .clk                 (clk),
@@ -2034,9 +2050,9 @@ module ct_slice
     .issue_full          (output_full[SIDE_HOST]),
     .answer_valid        (error_valid[SIDE_HOST]),
     .answer_ready        (error_ready[SIDE_HOST]),
-    .answer_status       (error_status[SIDE_HOST]),
-    .answer_tag          (error_tag[SIDE_HOST]),
-    .answer_address      (error_address[SIDE_HOST]),
+    .answer_status       (error_status),
+    .answer_tag          (error_tag),
+    .answer_address      (error_address),
     .context_request     (context_request[3]),
     .context_entry       (context_request_entry[3]),
     .context_grant       (context_grant[3]),
@@ -2051,11 +2067,10 @@ module ct_slice
     .burst_request       (burst_request[0]),
     .burst_slot          (burst_slot[0]),
     .burst_grant         (burst_active && burst_client == 2'd0),
-    .burst_done          (burst_done[0]),
-    .beat_space          (burst_space[0]),
     .beat_valid          (beat_valid[0]),
     .beat_data           (buffer_read_data),
-    .beat_last           (burst_return_last),
+    .beat_last           (beat_last),
+    .beat_take           (beat_take[0]),
     .sent                (host_sent),
     .sent_ready          (host_sent_take),
     .sent_entry          (host_sent_entry),
@@ -2080,9 +2095,9 @@ module ct_slice
     .issue_full          (output_full[SIDE_DEVICE]),
     .answer_valid        (error_valid[SIDE_DEVICE]),
     .answer_ready        (error_ready[SIDE_DEVICE]),
-    .answer_status       (error_status[SIDE_DEVICE]),
-    .answer_tag          (error_tag[SIDE_DEVICE]),
-    .answer_address      (error_address[SIDE_DEVICE]),
+    .answer_status       (error_status),
+    .answer_tag          (error_tag),
+    .answer_address      (error_address),
     .context_request     (context_request[4]),
     .context_entry       (context_request_entry[4]),
     .context_grant       (context_grant[4]),
@@ -2097,11 +2112,10 @@ module ct_slice
     .burst_request       (burst_request[1]),
     .burst_slot          (burst_slot[1]),
     .burst_grant         (burst_active && burst_client == 2'd1),
-    .burst_done          (burst_done[1]),
-    .beat_space          (burst_space[1]),
     .beat_valid          (beat_valid[1]),
     .beat_data           (buffer_read_data),
-    .beat_last           (burst_return_last),
+    .beat_last           (beat_last),
+    .beat_take           (beat_take[1]),
     .sent                (device_sent),
     .sent_ready          (device_sent_take),
     .sent_entry          (device_sent_entry),

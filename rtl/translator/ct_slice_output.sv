@@ -40,15 +40,14 @@ module ct_slice_output
   input  logic [1:0]   record_status,
   input  logic         record_data,
 
-  // line buffer burst
+  // line buffer burst; the beat stays at the buffer's read output until it is taken
   output logic         burst_request,
   output logic [5:0]   burst_slot,
   input  logic         burst_grant,
-  input  logic         burst_done,
-  output logic         beat_space,
   input  logic         beat_valid,
   input  logic [127:0] beat_data,
   input  logic         beat_last,
+  output logic         beat_take,
 
   // response or castout answer sent or dropped, held until taken
   output logic         sent,
@@ -69,19 +68,12 @@ module ct_slice_output
 
   typedef enum logic [2:0] {IDLE, CONTEXT, CONTEXT_DATA, RECORD, RECORD_WAIT, RECORD_DATA, HEADER, BURST} phase_t;
 
-  phase_t       phase;
-  logic         head_empty, head_killed;
-  logic [5:0]   head_entry;
-  logic [1:0]   head_kind, head_status;
-  logic         head_data, with_data;
-  logic         pop;
-  logic [127:0] header;
-  logic         header_push;
-  logic         skid_valid, skid_ready, skid_last;
-  logic [127:0] skid_data;
-  logic [18:0]  line;
-  logic [9:0]   tag, castout_tag;
-  logic [37:0]  address;
+  phase_t     phase;
+  logic       head_empty, head_killed;
+  logic [5:0] head_entry;
+  logic [1:0] head_kind;
+  logic       head_data, with_data;
+  logic       pop;
 
   ct_slice_queue #(.WIDTH(8), .DEPTH_LOG2(2)) messages (
     .clk         (clk),
@@ -109,31 +101,19 @@ module ct_slice_output
   assign burst_request   = (phase == HEADER && with_data) || phase == BURST;
   assign burst_slot      = head_entry;
 
-  // build the header
-  assign address = SIDE == SIDE_HOST ? {host_window_base, line} : {19'd0, line};
+  // Sequence one message at a time. A header with data is shown only once the line buffer's
+  // read engine serves this output, because the merge holds its destination for the whole
+  // message and the engine could otherwise be held by a memory write that waits on another slice.
+  // The header register is loaded only while it is empty, so no ready reaches back into it.
+  logic header_valid, header_load, header_go;
 
-  always_comb begin
-    case (head_kind)
-      KIND_RECALL:
-        header = make_header(CLASS_RSP, OP_RECALL, 2'd0, {2'b00, slice_id, head_entry}, address, SIDE);
-      KIND_CASTOUT:
-        header = make_header(CLASS_RSP, OP_RSP, ST_DONE, castout_tag, address, SIDE);
-      default:
-        header = make_header(CLASS_RSP, with_data ? OP_RSP_DATA : OP_RSP, head_status, tag, address, SIDE);
-    endcase
-  end
-
-  // Sequence one message at a time. A header with data leaves only once the line buffer's read
-  // engine serves this output, because the merge holds its destination for the whole message
-  // and the engine could otherwise be held by a memory write that waits on another slice.
-  logic header_go;
-
-  assign header_go    = phase == HEADER && skid_ready && (!with_data || burst_grant);
-  assign answer_ready = phase == IDLE && answer_valid && skid_ready;
-  assign header_push  = header_go || answer_ready;
+  assign header_go    = phase == HEADER && !header_valid && (!with_data || burst_grant);
+  assign answer_ready = phase == IDLE && answer_valid && !header_valid;
+  assign header_load  = header_go || answer_ready;
+  assign beat_take    = phase == BURST && !header_valid && beat_valid && out_ready;
   assign pop          = (phase == IDLE && !answer_valid && drop && !sent)
                      || (header_go && !with_data)
-                     || (phase == BURST && burst_done);
+                     || (beat_take && beat_last);
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset)
@@ -141,7 +121,7 @@ module ct_slice_output
     else
       case (phase)
         IDLE:
-          if (!answer_valid && !head_empty && !drop && !sent)
+          if (!answer_valid && !head_empty && !drop && !sent && !header_valid)
             phase <= CONTEXT;
         CONTEXT:
           if (context_grant)
@@ -159,22 +139,54 @@ module ct_slice_output
           if (header_go)
             phase <= with_data ? BURST : IDLE;
         default:
-          if (burst_done)
+          if (beat_take && beat_last)
             phase <= IDLE;
       endcase
   end
 
+  // header fields, filled from the context and record reads or from an answer
+  logic [1:0]  field_opcode, field_status;
+  logic [9:0]  field_tag;
+  logic [18:0] field_upper, field_line;
+  logic        field_last;
+
   always_ff @(posedge clk) begin
+    if (answer_ready) begin
+      field_opcode <= OP_RSP[1:0];
+      field_status <= answer_status;
+      field_tag    <= answer_tag;
+      field_upper  <= answer_address[37:19];
+      field_line   <= answer_address[18:0];
+      field_last   <= 1'b1;
+    end
     if (phase == CONTEXT_DATA) begin
-      line      <= context_line;
-      tag       <= context_tag;
-      head_data <= 1'b0;
+      field_opcode <= head_kind == KIND_RECALL ? OP_RECALL[1:0] : OP_RSP[1:0];
+      field_status <= ST_DONE;
+      field_tag    <= head_kind == KIND_RECALL ? {2'b00, slice_id, head_entry} : context_tag;
+      field_upper  <= SIDE == SIDE_HOST ? host_window_base : '0;
+      field_line   <= context_line;
+      field_last   <= 1'b1;
+      head_data    <= 1'b0;
     end
     if (phase == RECORD_DATA) begin
-      castout_tag <= record_castout_tag;
-      head_status <= record_status;
-      head_data   <= record_data;
+      head_data <= record_data;
+      if (head_kind == KIND_CASTOUT) begin
+        field_tag <= record_castout_tag;
+      end else begin
+        field_status <= record_status;
+        field_opcode <= record_data ? OP_RSP_DATA[1:0] : OP_RSP[1:0];
+        field_last   <= !record_data;
+      end
     end
+  end
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset)
+      header_valid <= 1'b0;
+    else if (header_load)
+      header_valid <= 1'b1;
+    else if (out_ready)
+      header_valid <= 1'b0;
   end
 
   // error answers as {PROT_ERROR, LINK_ERROR, ADDR_ERROR}
@@ -201,28 +213,19 @@ module ct_slice_output
       if (answer_ready)
         sent_error <= error_bits(answer_status);
       else if (pop && !drop && head_kind == KIND_RSP)
-        sent_error <= error_bits(head_status);
+        sent_error <= error_bits(field_status);
     end
   end
 
-  // stream register
-  assign skid_valid = header_push || beat_valid;
-  assign skid_last  = header_push ? (answer_ready || !with_data) : beat_last;
-  assign skid_data  = answer_ready ? make_header(CLASS_RSP, OP_RSP, answer_status, answer_tag, answer_address, SIDE)
-                    : header_push ? header : beat_data;
+  // The line buffer's read output holds a beat until the next read, so it drives the stream
+  // itself and only the header has a register.
+  logic [127:0] header;
 
-  // a beat read now arrives next cycle and must find room
-  assign beat_space = phase == BURST && (out_ready || !out_valid || (skid_ready && !skid_valid));
+  assign header = make_header(CLASS_RSP, {3'b100, field_opcode}, field_status, field_tag,
+                              {field_upper, field_line}, SIDE);
 
-  ct_translator_skid #(.WIDTH(129)) stream (
-    .clk       (clk),
-    .reset     (reset),
-    .in_valid  (skid_valid),
-    .in_ready  (skid_ready),
-    .in_data   ({skid_last, skid_data}),
-    .out_valid (out_valid),
-    .out_ready (out_ready),
-    .out_data  ({out_last, out_data})
-  );
+  assign out_valid = header_valid || (phase == BURST && beat_valid);
+  assign out_data  = header_valid ? header : beat_data;
+  assign out_last  = header_valid ? field_last : beat_last;
 
 endmodule
