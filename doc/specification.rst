@@ -88,7 +88,7 @@ because a latency has no upper bound. The smaller queues are distributed RAM: th
 queue (16 records of 381 bits), the link's transmit speed buffer (16 x 129 bits), the SDRAM
 command queue (16 commands), its write crossing (32 x 64 bits, two lines) and its acknowledge
 queue (8 entries). Each slice also keeps the links of its waiter lists (64 entries x 6 bits) in
-distributed RAM.
+distributed RAM, and the device adapter its queue of error answers (4 x 48 bits).
 
 The tracker has 64 entries per slice, 8 of which are reserved for the WB class. A REQ command is
 accepted only while more than 8 entries are free, so the write-back reserve holds 8 castouts,
@@ -1800,22 +1800,43 @@ Device adapter                    Between the partition link's core side and the
 (``ct_device_adapter``)           merge
 ================================= ==========================================================
 
-The router registers each of its six input streams and picks the slice from the header beat. It
-hashes the low 19 bits of the address field of REQ and WB messages and takes the slice from
-recall tag bits 7 and 6 of RSP messages. It sets header bit 32 to the side and moves every
-message whole, so the beats of two messages never mix on one slice input. When both sides have a
-message for the same slice input, the side that did not start the previous message goes first.
-REQ, WB and RSP have their own path to each slice, so a REQ that a slice holds back never delays
-WB or RSP. The router takes at most one REQ or WB header from one side in a cycle and alternates
-between the two classes when both arrive together, so the trace sees at most one command a side
-in each cycle. The slice itself checks the opcode, the host window and the unused device address
-bits.
+The router has one two-entry register for each class, shared by the two sides and the four
+slices. The register's data goes to the four slice inputs of its class, and only the slice that
+the message is for sees it valid. A REQ beat first enters a one-entry register of its side, so
+that both sides can hand over a REQ header in the same cycle. WB and RSP beats go straight from
+the link or the device adapter into their class register. The router picks the slice from the
+header beat. It hashes the low 19 bits of the address field of REQ and WB messages and takes the
+slice from recall tag bits 7 and 6 of RSP messages. It sets header bit 32 to the side and moves
+every message whole, so the beats of two messages never mix in a class register or on a slice
+input. When both sides have a message of the same class, the side that did not start the
+previous message of that class goes first. The side that a class register takes from is held in
+a flop, so a message from the other side waits one cycle when the register was idle.
+
+REQ, WB and RSP have their own register, so a REQ that a slice holds back never delays WB or
+RSP. A message that a slice holds back does delay every later message of its class, from both
+sides and to every slice, until the slice takes it. Each link already delivers a class as one
+stream, so this adds only the other side's messages to a wait that existed before. The required
+2.5 M line transfers a second give one message of a class every 20 core cycles on average, and a
+message with data holds the register for its nine beats and the few cycles that the slice needs
+to decide the command and route its data. The shared register adds no cycle of waits, because a
+slice holds back a WB or RSP message only until its own tracker, memory port or output streams
+move on, and none of these waits on a message that another slice has not yet taken.
+
+The router takes at most one REQ or WB header from one side in a cycle and alternates between
+the two classes when both arrive together, so the trace sees at most one command a side in each
+cycle. It reports each command and recall answer header to the trace in the cycle in which it
+takes it, with the opcode, status, tag, line and side. The slice itself checks the opcode, the
+host window and the unused device address bits.
 
 The merge joins the four slices' ``host_out`` streams into the host link's transmit stream and
-their ``device_out`` streams into the device stream. It moves whole messages and serves the
-slices round-robin, starting after the slice it served last. Messages of one slice keep their
-order. While a side is down, the merge takes and drops every beat toward it, including the rest
-of a message whose first beats the link had already taken.
+their ``device_out`` streams into the device stream. It reads the slices' outputs (a header
+register or the line buffer's RAM output) directly and has one two-entry register for each
+destination. It moves whole messages and serves
+the slices round-robin, starting after the slice it served last. Messages of one slice keep
+their order. The slice that the merge takes from is held in a flop and chosen one cycle ahead,
+so a message whose slice was not chosen in the cycle before waits one cycle. While a side is
+down, the merge takes and drops every beat toward it, including the rest of a message whose
+first beats the link had already taken.
 
 A slice sends the header of a message with data only once its line buffer's read engine serves
 that message, so the data beats follow the header without waiting on anything else. The merge
@@ -1832,12 +1853,14 @@ has one header register, which is loaded only while it is empty. The memory writ
 (``mem_wr_data``) is the read output itself. The RAM wrapper must therefore hold its read data
 while no read is enabled, in silicon as on the FPGA.
 
-The device adapter checks the header of every message from the partition link. It passes
+The device adapter checks the header of every message from the partition link as the message
+passes from the link's receive streams to the router, without a register of its own. It passes
 RD_OWN, RD_NC and WR_FULL on REQ, CO_DIRTY and CO_CLEAN on WB and RECALL_RSP on RSP, unchanged.
 It answers any other header itself with RSP and status PROT_ERROR, with the message's tag and
-address and header bit 32 set, and drops the rest of that message. Its answers join the merge's
-device stream between whole messages. While the partition link is down, every device message
-whose header arrives is dropped without an answer.
+address and header bit 32 set, and drops the rest of that message. The answers wait in a queue
+of four in distributed RAM and join the merge's device stream between whole messages. While the
+partition link is down, every device message whose header arrives is dropped without an answer,
+and an answer still in the queue is dropped too.
 
 Register bus
 ~~~~~~~~~~~~

@@ -49,7 +49,7 @@ module ct_device_adapter
   output logic         protocol_error
 );
 
-  localparam int REQ = 0, WB = 1, RSP = 2;
+  localparam int REQ = 0, WB = 1;
 
   // opcodes the device may send, by class
   function automatic logic legal(input int cls, input logic [4:0] opcode);
@@ -76,46 +76,34 @@ module ct_device_adapter
   // error queue
   localparam int ERROR_DEPTH = 4;
 
-  logic [ERROR_DEPTH-1:0][47:0] error_store;
+  logic [47:0]                  error_store [ERROR_DEPTH];
   logic [1:0]                   error_write, error_read;
   logic [2:0]                   error_count;
   logic                         error_push, error_pop;
   logic [47:0]                  error_entry;
 
-  // checked streams
-  logic [2:0]        stage_valid, stage_ready, stage_last;
-  logic [2:0][127:0] stage_data;
-  logic [2:0]        in_message, passing;
-  logic [2:0]        wants_error, error_grant;
+  // The link's receive streams come from flops and the router registers what it takes, so the
+  // checks sit between them without a register of their own.
+  logic [2:0] in_message, passing;
+  logic [2:0] wants_error, error_grant;
 
   for (genvar cls = 0; cls < 3; cls++) begin : g_class
     logic header, drop_header, pass_header;
 
-    ct_translator_skid #(.WIDTH(129)) input_register (
-      .clk       (clk),
-      .reset     (reset),
-      .in_valid  (link_valid[cls]),
-      .in_ready  (link_ready[cls]),
-      .in_data   ({link_last[cls], link_data[cls]}),
-      .out_valid (stage_valid[cls]),
-      .out_ready (stage_ready[cls]),
-      .out_data  ({stage_last[cls], stage_data[cls]})
-    );
-
     // classify the header beat
-    assign header      = stage_valid[cls] & ~in_message[cls];
+    assign header      = link_valid[cls] & ~in_message[cls];
     assign drop_header = header & device_down;
-    assign pass_header = header & ~device_down & legal(cls, hdr_opcode(stage_data[cls]));
-    assign wants_error[cls] = header & ~device_down & ~legal(cls, hdr_opcode(stage_data[cls]));
+    assign pass_header = header & ~device_down & legal(cls, hdr_opcode(link_data[cls]));
+    assign wants_error[cls] = header & ~device_down & ~legal(cls, hdr_opcode(link_data[cls]));
 
     // pass legal messages, drop the rest once answered
     always_comb begin
       if (in_message[cls]) begin
-        out_valid[cls]   = stage_valid[cls] & passing[cls];
-        stage_ready[cls] = passing[cls] ? out_ready[cls] : 1'b1;
+        out_valid[cls]  = link_valid[cls] & passing[cls];
+        link_ready[cls] = passing[cls] ? out_ready[cls] : 1'b1;
       end else begin
-        out_valid[cls]   = pass_header;
-        stage_ready[cls] = pass_header ? out_ready[cls] : (drop_header | error_grant[cls]);
+        out_valid[cls]  = pass_header;
+        link_ready[cls] = pass_header ? out_ready[cls] : (drop_header | error_grant[cls]);
       end
     end
 
@@ -123,20 +111,20 @@ module ct_device_adapter
       if (reset) begin
         in_message[cls] <= 1'b0;
         passing[cls]    <= 1'b0;
-      end else if (stage_valid[cls] && stage_ready[cls]) begin
-        in_message[cls] <= ~stage_last[cls];
+      end else if (link_valid[cls] && link_ready[cls]) begin
+        in_message[cls] <= ~link_last[cls];
         if (!in_message[cls])
           passing[cls] <= pass_header;
       end
     end
   end
 
-  assign router_req_data = stage_data[REQ];
-  assign router_req_last = stage_last[REQ];
-  assign router_wb_data  = stage_data[WB];
-  assign router_wb_last  = stage_last[WB];
-  assign router_rsp_data = stage_data[RSP];
-  assign router_rsp_last = stage_last[RSP];
+  assign router_req_data = link_req_data;
+  assign router_req_last = link_req_last;
+  assign router_wb_data  = link_wb_data;
+  assign router_wb_last  = link_wb_last;
+  assign router_rsp_data = link_rsp_data;
+  assign router_rsp_last = link_rsp_last;
 
   // answer one rejected header a cycle, RSP first
   always_comb begin
@@ -146,7 +134,7 @@ module ct_device_adapter
       for (int cls = 0; cls < 3; cls++) begin
         if (wants_error[cls]) begin
           error_grant = 3'(1 << cls);
-          error_entry = {hdr_tag(stage_data[cls]), hdr_addr(stage_data[cls])};
+          error_entry = {hdr_tag(link_data[cls]), hdr_addr(link_data[cls])};
         end
       end
     end
@@ -178,9 +166,6 @@ module ct_device_adapter
   // transmit stream: merge messages and error answers, whole messages at a time
   logic         merge_locked, prefer_error;
   logic         take_error, take_merge;
-  logic         tx_valid, tx_ready;
-  logic [127:0] tx_data;
-  logic         tx_last;
   logic [127:0] error_header;
   logic [47:0]  error_oldest;
   logic         error_ready;
@@ -202,11 +187,13 @@ module ct_device_adapter
     take_merge = take_merge | (~merge_locked & ~take_error & merge_valid);
   end
 
-  assign tx_valid    = take_error | (take_merge & merge_valid);
-  assign tx_data     = take_error ? error_header : merge_data;
-  assign tx_last     = take_error | merge_last;
-  assign error_pop   = take_error & tx_ready;
-  assign merge_ready = take_merge & tx_ready;
+  // The merge's output register feeds the link through this multiplexer. An answer still
+  // queued while the partition link is down is dropped like the merge's own traffic.
+  assign link_tx_valid = (take_error & ~device_down) | (take_merge & merge_valid);
+  assign link_tx_data  = take_error ? error_header : merge_data;
+  assign link_tx_last  = take_error | merge_last;
+  assign error_pop     = take_error & (link_tx_ready | device_down);
+  assign merge_ready   = take_merge & link_tx_ready;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
@@ -221,16 +208,5 @@ module ct_device_adapter
         prefer_error <= 1'b1;
     end
   end
-
-  ct_translator_skid #(.WIDTH(129)) output_register (
-    .clk       (clk),
-    .reset     (reset),
-    .in_valid  (tx_valid),
-    .in_ready  (tx_ready),
-    .in_data   ({tx_last, tx_data}),
-    .out_valid (link_tx_valid),
-    .out_ready (link_tx_ready),
-    .out_data  ({link_tx_last, link_tx_data})
-  );
 
 endmodule

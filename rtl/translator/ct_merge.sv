@@ -52,70 +52,62 @@ module ct_merge (
   assign {dev_data, host_data}   = out_data;
   assign {dev_slice, host_slice} = out_slice;
 
+  // round robin over the slices that ask, starting after the one given
+  function automatic logic [2:0] pick(input logic [3:0] asking, input logic [1:0] after);
+    pick = {1'b0, after};
+    for (int step = 4; step >= 1; step--)
+      if (asking[2'(after + 2'(step))])
+        pick = {1'b1, 2'(after + 2'(step))};
+  endfunction
+
   for (genvar dest = 0; dest < 2; dest++) begin : g_dest
-    logic [3:0]        stage_valid, stage_ready, stage_last;
-    logic [3:0][127:0] stage_data;
-
-    // register each slice output
-    for (genvar slice = 0; slice < 4; slice++) begin : g_input
-      ct_translator_pipe #(.WIDTH(129)) input_register (
-        .clk       (clk),
-        .reset     (reset),
-        .in_valid  (in_valid[dest][slice]),
-        .in_ready  (in_ready[dest][slice]),
-        .in_data   ({in_last[dest][slice], in_data[dest][slice]}),
-        .out_valid (stage_valid[slice]),
-        .out_ready (stage_ready[slice]),
-        .out_data  ({stage_last[slice], stage_data[slice]})
-      );
-    end
-
-    // round robin between messages, starting after the last slice served
+    logic [1:0] select, last_served;
+    logic [3:0] select_hot;
     logic       locked;
-    logic [1:0] owner, last_served;
-    logic [1:0] pick;
-    logic       pick_valid;
-    logic [1:0] grant;
-    logic       grant_valid;
-    logic       port_ready;
-    logic       fire;
+    logic       take, register_ready;
 
-    always_comb begin
-      pick       = last_served;
-      pick_valid = 1'b0;
-      for (int step = 4; step >= 1; step--) begin
-        if (stage_valid[2'(last_served + 2'(step))]) begin
-          pick       = 2'(last_served + 2'(step));
-          pick_valid = 1'b1;
-        end
-      end
-    end
+    // The slice outputs are registered, so the merge reads them directly. The select is a flop,
+    // and a message whose slice was not selected in the cycle before waits one cycle.
+    logic [2:0] turn;
+    logic [1:0] next_select;
 
-    assign grant       = locked ? owner : pick;
-    assign grant_valid = locked ? stage_valid[owner] : pick_valid;
-    assign fire        = grant_valid & port_ready;
+    assign turn        = pick(in_valid[dest], last_served);
+    assign next_select = 2'(pick(in_valid[dest] & ~select_hot, select));
+
+    assign take = register_ready & in_valid[dest][select] & (locked | turn[1:0] == select);
 
     always_ff @(posedge clk or posedge reset) begin
       if (reset) begin
         locked      <= 1'b0;
-        owner       <= 2'd0;
+        select      <= 2'd0;
+        select_hot  <= 4'b0001;
         last_served <= 2'd3;
-      end else if (fire) begin
-        locked      <= ~stage_last[grant];
-        owner       <= grant;
-        last_served <= grant;
+      end else if (take) begin
+        locked <= ~in_last[dest][select];
+        if (in_last[dest][select]) begin
+          last_served <= select;
+          select      <= next_select;
+          select_hot  <= 4'(1) << next_select;
+        end
+      end else if (!locked && turn[2]) begin
+        select     <= turn[1:0];
+        select_hot <= 4'(1) << turn[1:0];
       end
     end
 
-    for (genvar slice = 0; slice < 4; slice++) begin : g_release
-      assign stage_ready[slice] = fire & (grant == 2'(slice));
+    // the output register takes the selected slice's beat with its slice number
+    logic [3:0][130:0] source;
+
+    for (genvar slice = 0; slice < 4; slice++) begin : g_source
+      assign source[slice] = {2'(slice), in_last[dest][slice], in_data[dest][slice]};
+      assign in_ready[dest][slice] = take & select_hot[slice];
     end
 
     // Drop every beat toward a side that is down. A slice finishes a message that it has
     // started, and the link takes nothing while down, so without this the rest of a message
     // from before the loss would reach the retrained agent.
     logic discard;
-    logic skid_valid, skid_ready;
+    logic register_valid;
 
     always_ff @(posedge clk or posedge reset) begin
       if (reset)
@@ -124,19 +116,19 @@ module ct_merge (
         discard <= dest == 0 ? host_down : device_down;
     end
 
-    ct_translator_skid #(.WIDTH(131)) output_register (
+    ct_stream_join #(.WIDTH(131), .SOURCES(4)) output_register (
       .clk       (clk),
       .reset     (reset),
-      .in_valid  (grant_valid),
-      .in_ready  (port_ready),
-      .in_data   ({grant, stage_last[grant], stage_data[grant]}),
-      .out_valid (skid_valid),
-      .out_ready (skid_ready),
+      .in_select (select_hot),
+      .in_valid  (take),
+      .in_ready  (register_ready),
+      .in_data   (source),
+      .out_valid (register_valid),
+      .out_ready (out_ready[dest] | discard),
       .out_data  ({out_slice[dest], out_last[dest], out_data[dest]})
     );
 
-    assign out_valid[dest] = skid_valid & ~discard;
-    assign skid_ready      = out_ready[dest] | discard;
+    assign out_valid[dest] = register_valid & ~discard;
   end
 
 endmodule

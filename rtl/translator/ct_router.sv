@@ -48,7 +48,7 @@ module ct_router
   output logic [3:0][127:0]   rsp_data,
   output logic [3:0]          rsp_last,
 
-  // accepted headers, index 0 host and 1 device, side bit already set
+  // header fields in the cycle taken, index 0 host and 1 device, side bit set
   output logic [1:0]          command_valid,
   output logic [1:0][127:0]   command_header,
   output logic [1:0]          answer_valid,
@@ -71,178 +71,179 @@ module ct_router
   assign {host_rsp_ready, host_wb_ready, host_req_ready} = in_ready[0];
   assign {dev_rsp_ready, dev_wb_ready, dev_req_ready}    = in_ready[1];
 
-  // input stage outputs
-  logic [1:0][2:0]        stage_valid, stage_ready, stage_last;
-  logic [1:0][2:0][127:0] stage_data;
-  logic [1:0][2:0][1:0]   stage_slice;
+  // class register state
+  logic [2:0]        select, locked, prefer;
+  logic [2:0]        offer, take, header_take;
+  logic [2:0]        selected_valid, selected_last, other_valid;
+  logic [2:0][127:0] beat;
+  logic [2:0][3:0]   target, held;
 
-  // per side: input registers and the header gate
+  logic [2:0]        register_ready, register_valid, register_last;
+  logic [2:0][3:0]   register_slice;
+  logic [2:0][127:0] register_data;
+  logic [2:0][3:0]   port_ready;
+
+  // REQ inputs, one register a side, so that both sides can hand over a REQ header in the same
+  // cycle. WB and RSP go straight to their class registers.
+  logic [1:0][2:0]        class_valid, class_ready, class_last;
+  logic [1:0][2:0][127:0] class_data;
+  logic [1:0]             req_in_message, req_link_ready, req_header, wb_header, clash;
+  logic [1:0]             prefer_wb;
+
   for (genvar side = 0; side < 2; side++) begin : g_side
-    logic [2:0]        skid_ready;
-    logic [2:0]        in_message;
-    logic [2:0]        header;
-    logic [2:0][1:0]   slice_held, slice_now;
-    logic [2:0][127:0] beat;
-    logic              prefer_wb, both_commands;
+    logic pipe_ready;
+
+    ct_translator_pipe #(.WIDTH(129)) req_input (
+      .clk       (clk),
+      .reset     (reset),
+      .in_valid  (in_valid[side][REQ] & req_link_ready[side]),
+      .in_ready  (pipe_ready),
+      .in_data   ({in_last[side][REQ], in_data[side][REQ]}),
+      .out_valid (class_valid[side][REQ]),
+      .out_ready (class_ready[side][REQ]),
+      .out_data  ({class_last[side][REQ], class_data[side][REQ]})
+    );
+
+    assign class_valid[side][2:1] = in_valid[side][2:1];
+    assign class_last[side][2:1]  = in_last[side][2:1];
+    assign class_data[side][2:1]  = in_data[side][2:1];
+    assign in_ready[side][2:1]    = class_ready[side][2:1];
 
     // Take at most one REQ or WB header a side per cycle, alternating when both arrive, so the
     // trace sees one command per side per cycle.
-    assign header = in_valid[side] & ~in_message;
-    assign both_commands = header[REQ] & skid_ready[REQ] & header[WB] & skid_ready[WB];
+    assign req_header[side] = in_valid[side][REQ] & ~req_in_message[side] & pipe_ready;
+    assign wb_header[side]  = offer[WB] & ~locked[WB] & (select[WB] == 1'(side));
+    assign clash[side]      = req_header[side] & wb_header[side];
 
-    assign in_ready[side][REQ] = skid_ready[REQ] & ~(both_commands & prefer_wb);
-    assign in_ready[side][WB]  = skid_ready[WB] & ~(both_commands & ~prefer_wb);
-    assign in_ready[side][RSP] = skid_ready[RSP];
+    assign req_link_ready[side] = pipe_ready & ~(clash[side] & prefer_wb[side]);
+    assign in_ready[side][REQ]  = req_link_ready[side];
 
-    always_ff @(posedge clk or posedge reset) begin
-      if (reset)
-        prefer_wb <= 1'b0;
-      else if (both_commands)
-        prefer_wb <= ~prefer_wb;
-    end
-
-    // pick the slice from the header
-    assign slice_now[REQ] = slice_of(hdr_line(in_data[side][REQ]));
-    assign slice_now[WB]  = slice_of(hdr_line(in_data[side][WB]));
-    assign slice_now[RSP] = in_data[side][RSP][HDR_TAG_LO+7:HDR_TAG_LO+6];
-
-    for (genvar cls = 0; cls < 3; cls++) begin : g_class
-      logic       fire;
-      logic [1:0] slice;
-
-      assign fire  = in_valid[side][cls] & in_ready[side][cls];
-      assign slice = in_message[cls] ? slice_held[cls] : slice_now[cls];
-
-      // mark the side in the header
-      always_comb begin
-        beat[cls] = in_data[side][cls];
-        if (!in_message[cls])
-          beat[cls][HDR_SIDE] = 1'(side);
-      end
-
-      always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
-          in_message[cls] <= 1'b0;
-          slice_held[cls] <= 2'd0;
-        end else if (fire) begin
-          in_message[cls] <= ~in_last[side][cls];
-          slice_held[cls] <= slice;
-        end
-      end
-
-      ct_translator_skid #(.WIDTH(131)) input_register (
-        .clk       (clk),
-        .reset     (reset),
-        .in_valid  (in_valid[side][cls] & in_ready[side][cls]),
-        .in_ready  (skid_ready[cls]),
-        .in_data   ({slice, in_last[side][cls], beat[cls]}),
-        .out_valid (stage_valid[side][cls]),
-        .out_ready (stage_ready[side][cls]),
-        .out_data  ({stage_slice[side][cls], stage_last[side][cls], stage_data[side][cls]})
-      );
-    end
-
-    // report accepted headers
     always_ff @(posedge clk or posedge reset) begin
       if (reset) begin
-        command_valid[side] <= 1'b0;
-        answer_valid[side]  <= 1'b0;
+        req_in_message[side] <= 1'b0;
+        prefer_wb[side]      <= 1'b0;
       end else begin
-        command_valid[side] <= (header[REQ] & in_ready[side][REQ]) | (header[WB] & in_ready[side][WB]);
-        answer_valid[side]  <= header[RSP] & in_ready[side][RSP];
+        if (in_valid[side][REQ] && req_link_ready[side])
+          req_in_message[side] <= ~in_last[side][REQ];
+        if (clash[side])
+          prefer_wb[side] <= ~prefer_wb[side];
       end
-    end
-
-    always_ff @(posedge clk) begin
-      command_header[side] <= (header[WB] & in_ready[side][WB]) ? beat[WB] : beat[REQ];
-      answer_header[side]  <= beat[RSP];
     end
   end
 
-  // slice inputs, by class and slice
-  logic [2:0][3:0]        out_valid, out_ready, out_last;
-  logic [2:0][3:0][127:0] out_data;
+  // One register per class carries the beats of both sides to all four slices. Its data goes
+  // to every slice of the class, and only the addressed slice sees it valid.
+  for (genvar cls = 0; cls < 3; cls++) begin : g_class
+    logic [1:0] slice_now;
 
-  assign req_valid = out_valid[REQ];
-  assign req_last  = out_last[REQ];
-  assign req_data  = out_data[REQ];
-  assign wb_valid  = out_valid[WB];
-  assign wb_last   = out_last[WB];
-  assign wb_data   = out_data[WB];
-  assign rsp_valid = out_valid[RSP];
-  assign rsp_last  = out_last[RSP];
-  assign rsp_data  = out_data[RSP];
-  assign out_ready[REQ] = req_ready;
-  assign out_ready[WB]  = wb_ready;
-  assign out_ready[RSP] = rsp_ready;
+    // the selected side's beat, with the side written into the header
+    assign selected_valid[cls] = select[cls] ? class_valid[1][cls] : class_valid[0][cls];
+    assign selected_last[cls]  = select[cls] ? class_last[1][cls] : class_last[0][cls];
+    assign other_valid[cls]    = select[cls] ? class_valid[0][cls] : class_valid[1][cls];
 
-  // grants, per class and slice
-  logic [2:0][3:0] grant_device, grant_valid, port_ready;
-
-  for (genvar cls = 0; cls < 3; cls++) begin : g_port_class
-    for (genvar slice = 0; slice < 4; slice++) begin : g_port
-      logic [1:0]   request;
-      logic         locked, owner, prefer_device;
-      logic         fire;
-      logic         granted_last;
-      logic [127:0] granted_data;
-
-      assign request[0] = stage_valid[0][cls] & (stage_slice[0][cls] == 2'(slice));
-      assign request[1] = stage_valid[1][cls] & (stage_slice[1][cls] == 2'(slice));
-
-      // hold the port for a whole message, otherwise alternate between sides
-      always_comb begin
-        if (locked) begin
-          grant_device[cls][slice] = owner;
-          grant_valid[cls][slice]  = request[owner];
-        end else if (request[0] && request[1]) begin
-          grant_device[cls][slice] = prefer_device;
-          grant_valid[cls][slice]  = 1'b1;
-        end else begin
-          grant_device[cls][slice] = request[1];
-          grant_valid[cls][slice]  = |request;
-        end
-      end
-
-      assign fire         = grant_valid[cls][slice] & port_ready[cls][slice];
-      assign granted_last = grant_device[cls][slice] ? stage_last[1][cls] : stage_last[0][cls];
-      assign granted_data = grant_device[cls][slice] ? stage_data[1][cls] : stage_data[0][cls];
-
-      always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
-          locked        <= 1'b0;
-          owner         <= 1'b0;
-          prefer_device <= 1'b0;
-        end else if (fire) begin
-          locked <= ~granted_last;
-          owner  <= grant_device[cls][slice];
-          if (!locked)
-            prefer_device <= ~grant_device[cls][slice];
-        end
-      end
-
-      ct_translator_pipe #(.WIDTH(129)) output_register (
-        .clk       (clk),
-        .reset     (reset),
-        .in_valid  (grant_valid[cls][slice]),
-        .in_ready  (port_ready[cls][slice]),
-        .in_data   ({granted_last, granted_data}),
-        .out_valid (out_valid[cls][slice]),
-        .out_ready (out_ready[cls][slice]),
-        .out_data  ({out_last[cls][slice], out_data[cls][slice]})
-      );
+    always_comb begin
+      beat[cls] = select[cls] ? class_data[1][cls] : class_data[0][cls];
+      if (!locked[cls])
+        beat[cls][HDR_SIDE] = select[cls];
     end
+
+    // pick the slice from the header, keep it for the rest of the message
+    if (cls == RSP) begin : g_tag
+      assign slice_now = beat[cls][HDR_TAG_LO+7:HDR_TAG_LO+6];
+    end else begin : g_hash
+      assign slice_now = slice_of(hdr_line(beat[cls]));
+    end
+
+    assign target[cls] = locked[cls] ? held[cls] : 4'(1) << slice_now;
+
+    // A header waits while the other side has one and goes first by turn. The select is a flop,
+    // so turning to the other side costs one idle cycle.
+    assign offer[cls] = register_ready[cls] & selected_valid[cls]
+                      & (locked[cls] | ~other_valid[cls] | (select[cls] == prefer[cls]));
+    assign header_take[cls] = take[cls] & ~locked[cls];
+
+    always_ff @(posedge clk or posedge reset) begin
+      if (reset) begin
+        select[cls] <= 1'b0;
+        locked[cls] <= 1'b0;
+        prefer[cls] <= 1'b0;
+        held[cls]   <= 4'd0;
+      end else if (take[cls]) begin
+        locked[cls] <= ~selected_last[cls];
+        held[cls]   <= target[cls];
+        if (selected_last[cls]) begin
+          prefer[cls] <= ~select[cls];
+          if (other_valid[cls])
+            select[cls] <= ~select[cls];
+        end
+      end else if (!locked[cls] && other_valid[cls]
+                   && (!selected_valid[cls] || select[cls] != prefer[cls])) begin
+        select[cls] <= ~select[cls];
+      end
+    end
+
+    ct_translator_skid #(.WIDTH(133)) class_register (
+      .clk       (clk),
+      .reset     (reset),
+      .in_valid  (take[cls]),
+      .in_ready  (register_ready[cls]),
+      .in_data   ({target[cls], selected_last[cls], beat[cls]}),
+      .out_valid (register_valid[cls]),
+      .out_ready (|(register_slice[cls] & port_ready[cls])),
+      .out_data  ({register_slice[cls], register_last[cls], register_data[cls]})
+    );
+
+    assign class_ready[0][cls] = take[cls] & ~select[cls];
+    assign class_ready[1][cls] = take[cls] & select[cls];
   end
 
-  // release each input beat to the port that took it
-  for (genvar side = 0; side < 2; side++) begin : g_release
-    for (genvar cls = 0; cls < 3; cls++) begin : g_class
-      logic [1:0] slice;
+  assign take[REQ] = offer[REQ];
+  assign take[WB]  = offer[WB] & ~(clash[select[WB]] & ~prefer_wb[select[WB]]);
+  assign take[RSP] = offer[RSP];
 
-      assign slice = stage_slice[side][cls];
-      assign stage_ready[side][cls] = grant_valid[cls][slice] & port_ready[cls][slice]
-                                    & (grant_device[cls][slice] == 1'(side));
-    end
+  // slice ports
+  for (genvar slice = 0; slice < 4; slice++) begin : g_port
+    assign req_valid[slice] = register_valid[REQ] & register_slice[REQ][slice];
+    assign wb_valid[slice]  = register_valid[WB] & register_slice[WB][slice];
+    assign rsp_valid[slice] = register_valid[RSP] & register_slice[RSP][slice];
+  end
+
+  assign req_data = {4{register_data[REQ]}};
+  assign wb_data  = {4{register_data[WB]}};
+  assign rsp_data = {4{register_data[RSP]}};
+  assign req_last = {4{register_last[REQ]}};
+  assign wb_last  = {4{register_last[WB]}};
+  assign rsp_last = {4{register_last[RSP]}};
+
+  assign port_ready[REQ] = req_ready;
+  assign port_ready[WB]  = wb_ready;
+  assign port_ready[RSP] = rsp_ready;
+
+  // Report each header in the cycle it leaves the link. The report carries only the fields that
+  // the trace reads (opcode, status, tag, line and side) and leaves the others zero.
+  function automatic logic [35:0] fields(input logic [127:0] header);
+    return {hdr_opcode(header), hdr_status(header), hdr_tag(header), hdr_line(header)};
+  endfunction
+
+  function automatic logic [127:0] report(input logic [35:0] kept, input logic side);
+    logic [127:0] header;
+    header = '0;
+    {header[HDR_OP_HI:HDR_TAG_LO], header[HDR_LINE_HI:HDR_LINE_LO]} = kept;
+    header[HDR_SIDE] = side;
+    return header;
+  endfunction
+
+  for (genvar side = 0; side < 2; side++) begin : g_report
+    logic took_req, took_wb;
+
+    assign took_req = req_header[side] & req_link_ready[side];
+    assign took_wb  = wb_header[side] & take[WB];
+
+    assign command_valid[side]  = took_req | took_wb;
+    assign command_header[side] = report(took_wb ? fields(in_data[side][WB]) : fields(in_data[side][REQ]),
+                                         1'(side));
+    assign answer_valid[side]   = header_take[RSP] & (select[RSP] == 1'(side));
+    assign answer_header[side]  = report(fields(in_data[side][RSP]), 1'(side));
   end
 
 endmodule

@@ -4,7 +4,7 @@ TRANSLATOR_DIR := $(BUILD)/translator
 
 TRANSLATOR_COMMON := rtl/translator/ct_pkg.sv rtl/common/ct_sync.sv rtl/common/ct_reset_sync.sv \
                      rtl/fpga/ct_ram_sdp.sv rtl/translator/ct_translator_skid.sv \
-                     rtl/translator/ct_translator_pipe.sv
+                     rtl/translator/ct_translator_pipe.sv rtl/translator/ct_stream_join.sv
 TRANSLATOR_UNITS  := rtl/translator/ct_router.sv rtl/translator/ct_merge.sv \
                      rtl/translator/ct_device_adapter.sv rtl/translator/ct_registers.sv \
                      rtl/translator/ct_trace.sv rtl/translator/ct_translator.sv
