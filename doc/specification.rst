@@ -1016,6 +1016,12 @@ than 5 cycles a line. Even the worst case therefore fits the 50-cycle budget.
 The controller's smoke test measures completed line transfers a second over 200 us at full load
 from all four slices.
 
+The smoke test also cuts line writes with a core reset at each of 48 SDRAM-cycle offsets from
+a line's first burst, which covers the four bursts, the acknowledge delay and the line waiting
+in the second slot. It then reads back every line written in the run. Each word must equal the
+same word of one of the line's images, which are its data before its writes in flight at a
+reset and the data of each of them. Before the first core reset no write word may be masked.
+
 ======================= ============ ==============================================
 Traffic                 Lines/s      Limit
 ======================= ============ ==============================================
@@ -1050,14 +1056,25 @@ SDRAM domain reset                  Queues reset, undelivered reads and acknowle
 Commanded reset (RESET bit 3)       Port stops taking commands, every accepted command
                                     completes (reads delivered, writes acknowledged), then the
                                     SDRAM domain reset above
-Core reset                          Queues reset. A line already started on the SDRAM finishes
-                                    its bursts with its data dropped, no acknowledge is sent,
-                                    and the parts are not initialized again
+Core reset                          Queues reset. The lines that the engine already holds
+                                    finish their bursts, but every word that had not left the
+                                    write data crossing before the reset is written with DQM
+                                    high. No acknowledge is sent, and the parts are not
+                                    initialized again
 =================================== =========================================================
 
 A line write that a core reset or an SDRAM domain reset cuts off may have reached memory in
-whole, in part or not at all. ``SDRAM_READS`` and ``SDRAM_WRITES`` count lines executed on the
-SDRAM, those cut off by a core reset included.
+whole, in part or not at all, but never with data of another line. The engine writes a word
+only when its entry came from the write data crossing before the queues reset. Once they have
+reset, the head of the crossing is an old entry of some other line, so every later word of the
+cut line is masked. The written words are therefore a prefix of the line in word order, made of
+whole entries (two words), and every other word keeps its old value. A line whose first burst
+had not started is not written at all. ``SDRAM_READS`` and ``SDRAM_WRITES`` count lines
+executed on the SDRAM, those cut off by a core reset included.
+
+A checker of memory after a core reset must accept, for a line whose write was cut off, any
+line in which every 32-bit word equals the same word of the line before the write or of the
+write itself. The prefix rule is stricter, and a checker may use it.
 
 Slice memory port
 ~~~~~~~~~~~~~~~~~
@@ -1407,8 +1424,8 @@ both halves report out of reset. The table says what a reset of each domain alon
    * - core
      - Slices, router, merge, adapter, trace and histograms, the core registers, the core sides
        of both links and the SDRAM queues. The slices clear the ownership SRAM to I in 8,192
-       cycles (164 us). Lines that the SDRAM had already started finish, and their data is
-       dropped
+       cycles (164 us). Lines that the SDRAM had already started finish their bursts, with
+       every word that had not left the write data crossing masked
      - Both links go down and retrain, so both partners see training and lose their links.
        Core register accesses are refused with status 2. ``SCRATCH``, ``HOST_WINDOW_BASE``, the
        SDRAM contents and the register clock are kept

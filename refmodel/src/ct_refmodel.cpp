@@ -403,10 +403,24 @@ void Model::read_memory(uint32_t line, Message& message) const {
   message.data = memory(line);
 }
 
+// A write cut off by a core reset leaves each word of its line old or new, so an unsettled
+// line may hold any word-by-word mix of its images.
+static bool mixes_images(const std::vector<LineData>& images, const LineData& data) {
+  for (int word = 0; word < kLineBytes; word += 4) {
+    bool found = false;
+    for (const LineData& image : images)
+      if (std::equal(image.begin() + word, image.begin() + word + 4, data.begin() + word)) {
+        found = true;
+        break;
+      }
+    if (!found) return false;
+  }
+  return true;
+}
+
 bool Model::data_matches(const Message& expected, const LineData& data) const {
   if (expected.alternatives.empty()) return expected.data == data;
-  return std::find(expected.alternatives.begin(), expected.alternatives.end(), data) !=
-         expected.alternatives.end();
+  return mixes_images(expected.alternatives, data);
 }
 
 // predictions
@@ -1168,8 +1182,8 @@ int Model::check_memory(uint32_t line, const LineData& data) {
   auto unsettled = unsettled_.find(line);
   if (unsettled != unsettled_.end()) {
     auto& images = unsettled->second;
-    if (std::find(images.begin(), images.end(), data) == images.end())
-      return fail(format("memory of line 0x%05x matches none of its %zu images", line,
+    if (!mixes_images(images, data))
+      return fail(format("memory of line 0x%05x is no mix of its %zu images", line,
                          images.size()));
     memory_[line] = data;
     unsettled_.erase(unsettled);

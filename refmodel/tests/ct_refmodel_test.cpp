@@ -764,7 +764,16 @@ void other_checks() {
     ct_ref_core_reset();
     return r | memory_is(L, 0xaa) | ct_ref_check_state(L, kI);
   });
-  bad("core reset with a third image", "matches none of its 2 images", [] {
+  good("core reset leaves a busy line with a word mix of its images", [] {
+    int r = preset(L, kI, 0x11);
+    r |= cmd(kDevice, kWrFull, 1, L, 0xaa);
+    r |= dec(kLive, 0, kDevice, kWrFull, 1, L, kI);
+    ct_ref_core_reset();
+    Bits mixed(0x11);
+    for (int word = 0; word < 8; ++word) mixed.words[word] = 0xaaaaaaaau;
+    return r | ct_ref_check_memory(L, mixed.words) | ct_ref_check_state(L, kI);
+  });
+  bad("core reset with a third image", "is no mix of its 2 images", [] {
     preset(L, kI, 0x11);
     cmd(kDevice, kWrFull, 1, L, 0xaa);
     dec(kLive, 0, kDevice, kWrFull, 1, L, kI);

@@ -463,6 +463,7 @@ module ct_sdram_engine #(
   logic [2:0]  stage_command;
   logic [1:0]  stage_bank;
   logic [12:0] stage_address;
+  logic        word_masked;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
@@ -484,24 +485,34 @@ module ct_sdram_engine #(
       {pad_ras_n, pad_cas_n, pad_we_n} <= stage_command;
       pad_ba        <= stage_bank;
       pad_a         <= stage_address;
-      pad_dqm       <= ~run;
+      pad_dqm       <= ~run | word_masked;
     end
   end
 
   // write data: word 0 reaches the pad stage with the command, an entry every other cycle
   logic [3:0]  write_step;
   logic        write_orphan;
+  logic        entry_masked;
   logic [31:0] write_high;
 
   assign write_pop = write_step[0] & ~write_orphan;
+
+  // Mask every word that did not come from the line's own entry. Once the queues reset, the
+  // crossing's head is an old entry of another line, and a burst that the reset cut off or an
+  // orphaned line would write it into this line.
+  assign word_masked = write_step[0] ? ~(write_valid & ~write_orphan)
+                                     : (write_step != 4'd0) & entry_masked;
 
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       write_step   <= '0;
       write_orphan <= 1'b0;
+      entry_masked <= 1'b0;
       pad_dq_drive <= 1'b0;
     end else begin
       pad_dq_drive <= write_step != 4'd0;
+      if (write_step[0])
+        entry_masked <= word_masked;
       if (issue_column & current.write) begin
         write_step   <= 4'd1;
         write_orphan <= current.orphan;
@@ -510,6 +521,10 @@ module ct_sdram_engine #(
       end else if (write_step != 4'd0) begin
         write_step <= write_step + 1'b1;
       end
+
+      // stop taking entries for the rest of a burst that a queue reset cuts off
+      if (queue_reset)
+        write_orphan <= 1'b1;
     end
   end
 

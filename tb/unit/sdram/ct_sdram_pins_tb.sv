@@ -68,7 +68,7 @@ module ct_sdram_pins_tb;
 
   for (genvar s = 0; s < 4; s++) begin : slices
     sdram_slice_driver #(.SLICE(s), .FILL_MASK(32'h0)) driver (
-      .clk(clk_core), .flush,
+      .clk(clk_core), .flush, .sweep(1'b0),
       .enable, .read_percent, .request_gap_percent, .write_gap_percent, .read_ready_percent,
       .max_outstanding, .one_bank, .line_pool,
       .mem_req_valid(mem_req_valid[s]), .mem_req_ready(mem_req_ready[s]),
@@ -79,7 +79,8 @@ module ct_sdram_pins_tb;
       .mem_rd_tag(mem_rd_tag[s]), .mem_rd_last(mem_rd_last[s]),
       .mem_ack_valid(mem_ack_valid[s]), .mem_ack_tag(mem_ack_tag[s]),
       .errors(slice_errors[s]), .accepted(slice_accepted[s]), .reads_done(slice_reads[s]),
-      .writes_done(slice_writes[s]), .outstanding(slice_outstanding[s]));
+      .writes_done(slice_writes[s]), .outstanding(slice_outstanding[s]),
+      .sweep_left(), .unsettled_lines(), .mixed_reads());
   end
 
   int errors = 0;

@@ -7,6 +7,10 @@ module ct_sdram_smoke_tb;
   localparam int POWER_UP_CYCLES = 25_000;
   localparam real TARGET_LINES_PER_SECOND = 2.5e6;
 
+  // A line's four bursts take 32 SDRAM cycles and its acknowledge 13 more, and the next line
+  // waits in the engine's second slot meanwhile.
+  localparam int CUT_OFFSETS = 48;
+
   // clocks: core 50 MHz, SDRAM 125 MHz, register 25 MHz
   logic clk_core = 1'b0, clk_sdram = 1'b0, clk_register = 1'b0;
   always #10.0 clk_core = ~clk_core;
@@ -48,7 +52,8 @@ module ct_sdram_smoke_tb;
     .pad_cs_n, .pad_ras_n, .pad_cas_n, .pad_we_n, .pad_ba, .pad_a, .pad_dqm,
     .pad_dq_out, .pad_dq_drive, .pad_dq_in);
 
-  int   stub_errors, stub_inits, stub_reads, stub_writes, stub_recovered, stub_refreshes, stub_gap;
+  int   stub_errors, stub_inits, stub_reads, stub_writes, stub_recovered, stub_masked;
+  int   stub_refreshes, stub_gap;
   int   stub_write_gap, stub_read_gap;
   logic stub_running;
 
@@ -57,23 +62,25 @@ module ct_sdram_smoke_tb;
     .pad_cs_n, .pad_ras_n, .pad_cas_n, .pad_we_n, .pad_ba, .pad_a, .pad_dqm,
     .pad_dq_out, .pad_dq_drive, .pad_dq_in,
     .errors(stub_errors), .inits(stub_inits), .line_reads(stub_reads), .line_writes(stub_writes),
-    .writes_recovered(stub_recovered),
+    .writes_recovered(stub_recovered), .masked_words(stub_masked),
     .refreshes(stub_refreshes), .longest_refresh_gap(stub_gap),
     .tightest_write_to_active(stub_write_gap), .tightest_read_to_active(stub_read_gap),
     .running(stub_running));
 
   // traffic settings shared by the four slices
   logic flush = 1'b0;
+  logic sweep = 1'b0;
   logic enable = 1'b0;
   int   read_percent = 50, request_gap_percent = 0, write_gap_percent = 0;
   int   read_ready_percent = 100, max_outstanding = 32, line_pool = 32;
   logic one_bank = 1'b0;
 
   int slice_errors [4], slice_accepted [4], slice_reads [4], slice_writes [4], slice_outstanding [4];
+  int slice_sweep_left [4], slice_unsettled [4], slice_mixed [4];
 
   for (genvar s = 0; s < 4; s++) begin : slices
     sdram_slice_driver #(.SLICE(s)) driver (
-      .clk(clk_core), .flush,
+      .clk(clk_core), .flush, .sweep,
       .enable, .read_percent, .request_gap_percent, .write_gap_percent, .read_ready_percent,
       .max_outstanding, .one_bank, .line_pool,
       .mem_req_valid(mem_req_valid[s]), .mem_req_ready(mem_req_ready[s]),
@@ -84,7 +91,9 @@ module ct_sdram_smoke_tb;
       .mem_rd_tag(mem_rd_tag[s]), .mem_rd_last(mem_rd_last[s]),
       .mem_ack_valid(mem_ack_valid[s]), .mem_ack_tag(mem_ack_tag[s]),
       .errors(slice_errors[s]), .accepted(slice_accepted[s]), .reads_done(slice_reads[s]),
-      .writes_done(slice_writes[s]), .outstanding(slice_outstanding[s]));
+      .writes_done(slice_writes[s]), .outstanding(slice_outstanding[s]),
+      .sweep_left(slice_sweep_left[s]), .unsettled_lines(slice_unsettled[s]),
+      .mixed_reads(slice_mixed[s]));
   end
 
   int errors = 0;
@@ -185,6 +194,41 @@ module ct_sdram_smoke_tb;
     for (int s = 0; s < 4; s++) sum += slice_outstanding[s];
     return sum;
   endfunction
+
+  function automatic int total_of(int counts [4]);
+    int sum = 0;
+    for (int s = 0; s < 4; s++) sum += counts[s];
+    return sum;
+  endfunction
+
+  // step off the clock edge, so the drivers see the flush at the next core edge
+  task automatic core_reset_cut();
+    #1;
+    reset_core = 1'b1;
+    flush = 1'b1;
+    wait_core(8);
+    reset_core <= 1'b0;
+    flush <= 1'b0;
+    wait_ready("core reset");
+  endtask
+
+  // read every line written so far and check each word against the line's images
+  task automatic read_back(string what);
+    int limit = 0;
+    sweep = 1'b1;
+    wait_core(2);
+    while (total_of(slice_sweep_left) != 0 || total_outstanding() != 0) begin
+      @(posedge clk_core);
+      limit++;
+      if (limit > 200_000) begin
+        fail($sformatf("read-back after %s did not finish", what));
+        break;
+      end
+    end
+    sweep = 1'b0;
+    $display("[tb] read back after %s: %0d lines hold a cut write, %0d reads so far found a mix of images",
+             what, total_of(slice_unsettled), total_of(slice_mixed));
+  endtask
 
   task automatic wait_core(int cycles);
     repeat (cycles) @(posedge clk_core);
@@ -311,22 +355,41 @@ module ct_sdram_smoke_tb;
     if (stub_inits != inits_before + 1)
       fail("the parts were not initialized again after the drain");
 
+    // a write word is masked only where a reset cuts its line off
+    if (stub_masked != 0)
+      fail($sformatf("%0d write words masked before the first core reset", stub_masked));
+
     $display("[tb] core reset in mid-traffic");
     inits_before = stub_inits;
     enable = 1'b1;
     wait_core(3_000);
     @(posedge clk_core);
-    reset_core <= 1'b1;
-    flush <= 1'b1;
-    wait_core(8);
-    reset_core <= 1'b0;
-    flush <= 1'b0;
-    wait_ready("core reset");
+    core_reset_cut();
     wait_core(4_000);
     enable = 1'b0;
     wait_quiet();
     if (stub_inits != inits_before)
       fail("a core reset reinitialized the parts");
+
+    $display("[tb] core reset at every offset of a line write");
+    read_percent = 0; one_bank = 1'b0; request_gap_percent = 0; write_gap_percent = 0;
+    read_ready_percent = 100; max_outstanding = 8; line_pool = 8;
+    enable = 1'b1;
+    for (int offset = 0; offset < CUT_OFFSETS; offset++) begin
+      do @(posedge clk_sdram);
+      while (!(dut.engine.issue_column && dut.engine.current.write && !dut.engine.current.orphan
+               && dut.engine.burst_index == 2'd0));
+      repeat (offset) @(posedge clk_sdram);
+      core_reset_cut();
+    end
+    enable = 1'b0;
+    wait_quiet();
+    if (stub_inits != inits_before)
+      fail("a core reset reinitialized the parts");
+    read_back("the cut line writes");
+    if (total_of(slice_mixed) == 0 || stub_masked == 0)
+      fail("no line write was cut off in the middle");
+    line_pool = 32;
 
     $display("[tb] SDRAM power-on reset in mid-traffic");
     enable = 1'b1;
@@ -346,6 +409,8 @@ module ct_sdram_smoke_tb;
     wait_quiet();
     if (stub_inits != inits_before + 1)
       fail("the parts were not initialized after the SDRAM reset");
+
+    read_back("every reset");
 
     $display("[tb] mirrored status and counters");
     reads_before = stub_reads;
@@ -368,6 +433,7 @@ module ct_sdram_smoke_tb;
     $display("[tb] tightest same-bank gaps: write to activate %0d, read to activate %0d cycles",
              stub_write_gap, stub_read_gap);
     $display("[tb] commands taken in the first ready cycle after a reset: %0d", first_cycle_accepts);
+    $display("[tb] write words masked at resets: %0d", stub_masked);
     $display("[tb] cases: %0d orphan bursts, %0d deferred activates, %0d cycles waiting for read room,",
              orphan_bursts, deferred_activates, read_room_waits);
     $display("[tb]        %0d cycles waiting for write data, %0d refreshes ahead of a waiting line",

@@ -9,6 +9,7 @@ module sdram_slice_driver #(
 ) (
   input  logic         clk,
   input  logic         flush,          // drop every expectation, as a core reset does
+  input  logic         sweep,          // read back every line written so far
 
   // traffic settings
   input  logic         enable,
@@ -41,22 +42,34 @@ module sdram_slice_driver #(
   output int           accepted,
   output int           reads_done,
   output int           writes_done,
-  output int           outstanding
+  output int           outstanding,
+  output int           sweep_left,
+  output int           unsettled_lines,
+  output int           mixed_reads
 );
 
   typedef struct {
     logic [18:0]   line;
     logic [5:0]    tag;
-    logic          known;
+    int            images;
     logic [1023:0] data;
   } expect_t;
 
+  // A write cut off by a flush may leave each word of its line old or new, so such a line has
+  // several images. Image sets are kept apart from the expectations, by number.
   logic [1023:0] contents [int];
-  logic          unknown [int];
+  logic [1023:0] image_sets [int][$];
+  int            unsettled [int];
+  int            before_write [int];
+  int            writes_in_flight [int];
+  int            next_set;
+  logic [18:0]   sweep_lines [$];
+  logic          sweep_taken;
   expect_t       read_expect [$];
   expect_t       ack_expect [$];
   logic [127:0]  write_beats [$];
   int            read_beat, write_beat;
+  logic [1023:0] read_line;
   logic [5:0]    next_tag;
 
   // contents of a line never written
@@ -87,6 +100,32 @@ module sdram_slice_driver #(
     return line;
   endfunction
 
+  // every image the line may hold now
+  function automatic int current_images(logic [18:0] line);
+    int set = next_set++;
+    if (unsettled.exists(line))
+      image_sets[set] = image_sets[unsettled[line]];
+    else if (contents.exists(line))
+      image_sets[set].push_back(contents[line]);
+    else
+      image_sets[set].push_back(initial_line(line));
+    return set;
+  endfunction
+
+  function automatic logic word_matches(int set, int word, logic [31:0] value);
+    foreach (image_sets[set][i])
+      if (image_sets[set][i][32*word +: 32] == value)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic logic line_matches(int set, logic [1023:0] value);
+    foreach (image_sets[set][i])
+      if (image_sets[set][i] == value)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic fail(string message);
     errors++;
     if (errors <= 10)
@@ -96,6 +135,7 @@ module sdram_slice_driver #(
   initial begin
     errors = 0; accepted = 0; reads_done = 0; writes_done = 0; outstanding = 0;
     read_beat = 0; write_beat = 0; next_tag = 0;
+    next_set = 0; sweep_left = 0; unsettled_lines = 0; mixed_reads = 0; sweep_taken = 1'b0;
     mem_req_valid = 1'b0; mem_req_write = 1'b0; mem_req_line = '0; mem_req_tag = '0;
     mem_wr_valid = 1'b0; mem_wr_data = '0; mem_wr_last = 1'b0; mem_rd_ready = 1'b0;
   end
@@ -105,8 +145,18 @@ module sdram_slice_driver #(
 
   always @(posedge clk) begin
     if (flush) begin
-      // lines with a write in flight may or may not have been written
-      foreach (ack_expect[i]) unknown[ack_expect[i].line] = 1'b1;
+      // a line with writes in flight holds, word by word, its image before them or one of theirs
+      foreach (ack_expect[i]) begin
+        entry = ack_expect[i];
+        if (before_write.exists(entry.line)) begin
+          unsettled[entry.line] = before_write[entry.line];
+          before_write.delete(entry.line);
+        end
+        image_sets[unsettled[entry.line]].push_back(entry.data);
+      end
+      writes_in_flight.delete();
+      unsettled_lines = unsettled.num();
+      foreach (read_expect[i]) image_sets.delete(read_expect[i].images);
       read_expect.delete();
       ack_expect.delete();
       write_beats.delete();
@@ -127,17 +177,21 @@ module sdram_slice_driver #(
           value = random_line();
           for (int b = 0; b < 8; b++)
             write_beats.push_back(value[128*b +: 128]);
+          if (!writes_in_flight.exists(mem_req_line)) begin
+            before_write[mem_req_line] = current_images(mem_req_line);
+            writes_in_flight[mem_req_line] = 0;
+          end
+          writes_in_flight[mem_req_line]++;
+          if (unsettled.exists(mem_req_line)) begin
+            image_sets.delete(unsettled[mem_req_line]);
+            unsettled.delete(mem_req_line);
+          end
           contents[mem_req_line] = value;
-          unknown[mem_req_line] = 1'b0;
-          entry.known = 1'b1;
+          entry.images = -1;
           entry.data = value;
           ack_expect.push_back(entry);
         end else begin
-          entry.known = !(unknown.exists(mem_req_line) && unknown[mem_req_line]);
-          if (contents.exists(mem_req_line))
-            entry.data = contents[mem_req_line];
-          else
-            entry.data = initial_line(mem_req_line);
+          entry.images = current_images(mem_req_line);
           read_expect.push_back(entry);
         end
       end
@@ -157,12 +211,19 @@ module sdram_slice_driver #(
             fail($sformatf("read tag %0d, expected %0d", mem_rd_tag, read_expect[0].tag));
           if (mem_rd_last != (read_beat == 7))
             fail($sformatf("read last flag %0b on beat %0d", mem_rd_last, read_beat));
-          if (read_expect[0].known && mem_rd_data != read_expect[0].data[128*read_beat +: 128])
-            fail($sformatf("line %h beat %0d read %h, expected %h", read_expect[0].line, read_beat,
-                           mem_rd_data, read_expect[0].data[128*read_beat +: 128]));
+          for (int w = 0; w < 4; w++)
+            if (!word_matches(read_expect[0].images, 4 * read_beat + w, mem_rd_data[32*w +: 32]))
+              fail($sformatf("line %h word %0d read %h, which matches none of its %0d images (first %h)",
+                             read_expect[0].line, 4 * read_beat + w, mem_rd_data[32*w +: 32],
+                             image_sets[read_expect[0].images].size(),
+                             image_sets[read_expect[0].images][0][32*(4*read_beat+w) +: 32]));
+          read_line[128*read_beat +: 128] = mem_rd_data;
           read_beat++;
           if (read_beat == 8) begin
             read_beat = 0;
+            if (!line_matches(read_expect[0].images, read_line))
+              mixed_reads++;
+            image_sets.delete(read_expect[0].images);
             void'(read_expect.pop_front());
             reads_done++;
             outstanding--;
@@ -179,15 +240,42 @@ module sdram_slice_driver #(
             fail($sformatf("acknowledge tag %0d, expected %0d", mem_ack_tag, ack_expect[0].tag));
           if (write_beats.size() > 8 * (ack_expect.size() - 1))
             fail("acknowledge before all of the line's data was taken");
+          // the acknowledged write is now the image before the line's later writes
+          entry = ack_expect[0];
+          writes_in_flight[entry.line]--;
+          image_sets.delete(before_write[entry.line]);
+          if (writes_in_flight[entry.line] == 0) begin
+            writes_in_flight.delete(entry.line);
+            before_write.delete(entry.line);
+          end else begin
+            before_write[entry.line] = next_set++;
+            image_sets[before_write[entry.line]].push_back(entry.data);
+          end
           void'(ack_expect.pop_front());
           writes_done++;
           outstanding--;
         end
       end
 
+      // read-back list, taken once when the sweep starts
+      if (sweep && !sweep_taken) begin
+        foreach (contents[line])
+          sweep_lines.push_back(19'(line));
+        sweep_taken = 1'b1;
+      end else if (!sweep) begin
+        sweep_taken = 1'b0;
+      end
+
       // next command, held until taken
       if (!(mem_req_valid && !mem_req_ready)) begin
-        if (enable && outstanding < max_outstanding && $urandom_range(99) >= request_gap_percent) begin
+        if (sweep_lines.size() > 0 && outstanding < max_outstanding) begin
+          mem_req_valid <= 1'b1;
+          mem_req_write <= 1'b0;
+          mem_req_line  <= sweep_lines[0];
+          sweep_lines.delete(0);
+          mem_req_tag   <= next_tag;
+          next_tag = next_tag + 1'b1;
+        end else if (enable && outstanding < max_outstanding && $urandom_range(99) >= request_gap_percent) begin
           mem_req_valid <= 1'b1;
           mem_req_write <= $urandom_range(99) >= read_percent;
           mem_req_line  <= pick_line();
@@ -210,6 +298,8 @@ module sdram_slice_driver #(
       end
 
       mem_rd_ready <= $urandom_range(99) < read_ready_percent;
+      sweep_left = sweep_lines.size();
+      unsettled_lines = unsettled.num();
     end
   end
 

@@ -24,6 +24,7 @@ module sdram_stub #(
   output int          line_reads,
   output int          line_writes,
   output int          writes_recovered,
+  output int          masked_words,
   output int          refreshes,
   output int          longest_refresh_gap,
   output int          tightest_write_to_active,
@@ -98,7 +99,7 @@ module sdram_stub #(
   initial begin
     pin_cs_n = 1'b1;
     errors = 0; inits = 0; line_reads = 0; line_writes = 0; refreshes = 0;
-    writes_recovered = 0; line_end_pending = 1'b0; recovered_at = 0;
+    writes_recovered = 0; masked_words = 0; line_end_pending = 1'b0; recovered_at = 0;
     longest_refresh_gap = 0; running = 1'b0; now = 0; write_left = 0; last_command = 0;
     precharged = 1'b0; mode_set = 1'b0; init_refreshes = 0;
     last_active = -100; last_refresh = -1; refresh_done = 0; mode_done = 0;
@@ -142,6 +143,8 @@ module sdram_stub #(
           fail("write data word without output enable");
         if (!pin_dqm)
           memory[word_key(write_bank, write_row, write_column)] = pin_dq;
+        else
+          masked_words++;
         write_column++;
         write_left--;
         if (write_left == 0 && write_column[4:0] == 5'd0) begin
@@ -234,7 +237,7 @@ module sdram_stub #(
             if (write && now - last_read < BURST + 4) fail("write too soon after a read");
             if (!pin_a[10] && pin_a[4:3] == 2'b11) fail("last burst of a line without auto precharge");
             if (pin_a[10] && pin_a[4:3] != 2'b11) fail("auto precharge before the last burst");
-            if (pin_dqm) fail("data mask set during a transfer");
+            if (pin_dqm && !write) fail("data mask set at a read");
             last_column = now;
             if (write) begin
               write_left = BURST;
@@ -243,7 +246,10 @@ module sdram_stub #(
               write_column = pin_a[8:0];
               // the first word comes with the command
               if (!pin_drive) fail("write data word without output enable");
-              memory[word_key(write_bank, write_row, write_column)] = pin_dq;
+              if (!pin_dqm)
+                memory[word_key(write_bank, write_row, write_column)] = pin_dq;
+              else
+                masked_words++;
               write_column++;
               write_left--;
             end else begin
