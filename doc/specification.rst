@@ -548,9 +548,16 @@ Every side sends training flits each time it enters training, at least 4,096 of 
 link cycles, 137 us) and until its own receive side is trained. The card's receiver needs about
 3,040 training flits to centre and align every lane, so a partner that sends fewer and then
 moves on to INIT leaves the card untrained. The card sends training for at least 4,096 flit
-times, and until its receive side is trained and its core side is ready, which is when no slice clears or sweeps its ownership
-SRAM. The receiver trains in four steps, which ``HOST_LINK_STATUS`` shows as training states 1 to
-4 (see the interface document, section *Registers*).
+times, and until its receive side is trained and its core side is ready, which is when the core
+is out of reset and no slice clears or sweeps its ownership SRAM. The links are not held by the
+power-on count (see *Resets*), so after power-on the card's receive sides train while the core
+is still held. In simulation the link domains start about 1.4 us after the PLL locks and both
+receive sides are trained about 101 us later, so a partner that starts sending training when the
+card powers up has sent about 3,400 of its 4,096 minimum flits by then. The card then sends
+training until the core is ready, about 1.47 ms after the PLL locks, and it counts the partner's
+INIT flits as good flits while it waits. The receiver trains in four steps, which
+``HOST_LINK_STATUS`` shows as training states 1 to 4 (see the interface document, section
+*Registers*).
 
 #. Centring. Every lane starts at tap 0 and steps through taps 0 to 127. At each tap it waits 8
    link cycles, then checks for 32 cycles that the lane repeats the same 16 bits every flit. The
@@ -841,7 +848,8 @@ while the link domain is held in reset. The register map gives the training stat
      - in
      - 1
      - core
-     - Core clock, and the core reset asserted asynchronously
+     - Core clock, and the reset of the link's core-clock logic and of its link domain,
+       asserted asynchronously. The top level drives it with ``link_reset`` (see *Resets*)
    * - ``link_reset_request``
      - in
      - 1
@@ -1278,7 +1286,7 @@ and the data behind a pointer is stable before the pointer is seen.
      - core
      - Synchronizer per bit. The cause is set one link cycle before the failure, so the core
        reads a settled cause
-   * - Core ready (no slice clears or sweeps)
+   * - Core ready (core out of reset, no slice clears or sweeps)
      - core
      - link
      - Synchronizer
@@ -1287,10 +1295,14 @@ and the data behind a pointer is stable before the pointer is seen.
      - core
      - Snapshot held stable under a toggle request and acknowledge, each through a
        synchronizer, refreshed about every 20 core cycles
-   * - Link domain reset (core reset or link hold)
+   * - Link domain reset (link reset or link hold)
      - core
      - link
-     - ``ct_reset_sync``. The link counters have their own, from the core reset only
+     - ``ct_reset_sync``. The link counters have their own, from the link reset only
+   * - Link reset (PLL lock, reset button, commanded core reset)
+     - PLL, pad, core
+     - core
+     - ``ct_reset_sync``
    * - Gearing reset and edge clock stop
      - core
      - CLKDIVF, ECLKSYNCB, gearing
@@ -1388,6 +1400,15 @@ the count, so the count also debounces the button. Each domain then
 has its own reset, which a register write can command, and a link also resets itself when it is
 lost.
 
+The links are the exception to the power-on count. Their reset (``link_reset``) is asserted
+while the PLL is unlocked or the button is pressed and while a commanded core reset is under way,
+and it is released 3 core cycles after these clear. The commanded reset is taken from the core
+reset outside power-on reset, through a flop, because the core reset and the synchronized
+power-on reset are released on the same edge. A link can therefore train during the 1.31 ms
+power-on count, but it cannot come up before the core, because it sends INIT only once the core
+is out of reset. While the core is in reset the link's receive streams start no message and
+``tx_ready`` is low, because the link is not up.
+
 ========== ================================ ====================================================
 Reset      Asserted by                      Released
 ========== ================================ ====================================================
@@ -1395,8 +1416,10 @@ core       Power-on, RESET bit 0            3 core cycles after its source clear
                                             core reset is stretched to 16 core cycles, about 19
                                             in all
 register   Power-on only                    3 register cycles after power-on reset
-link       Core reset, its own loss, RESET  When the clock is present and the receive buffer is
-           bit 1 (host) or 2 (partition)    flushed (see *Receive clocking and centring*)
+link       Power failure (PLL unlocked or   When the clock is present and the receive buffer is
+           button), a commanded core reset, flushed (see *Receive clocking and centring*). The
+           its own loss, RESET bit 1 (host) power-on count does not hold it
+           or 2 (partition)
 SDRAM      Power-on, RESET bit 3            3 SDRAM cycles after power-on reset. RESET bit 3
                                             drains the controller first (see below)
 bridge     Power-on, RESET bit 4            The chip is held in reset (``usb_reset_n`` low) for
@@ -2154,14 +2177,10 @@ credit test and the PLL model's operating ranges. The final memory contents, the
 registers, the agents' own checks, the register reads and the SDRAM and bridge chip models see
 the netlist.
 
-The netlist keeps the power-on hold of 2^16 core cycles (1.31 ms), far longer than the 256 cycles
-of the RTL runs. A partner that sends the minimum of 4,096 training flits from time zero has
-finished them before the card can receive, and then trains its own receiver on the card's
-flits in a few microseconds and moves on to INIT. The card never sees the 3,040 training flits
-that it needs, and neither link comes up. The RTL with the same hold stalls in the same way, so
-the netlist run passes ``+partner_first_training=49152`` and the partners send 49,152 training
-flits (1.64 ms) the first time and 4,096 after that. ``make flow-netlist-smoke NETLIST_ARGS=``
-shows the stall.
+The netlist keeps the power-on hold of 2^16 core cycles (1.31 ms), far longer than the 256
+cycles of the RTL runs. The partners send the minimum of 4,096 training flits from time zero,
+which is enough because the card's links train during the hold (see *Training*).
+``make top-bringup`` runs the same case on the RTL.
 
 Simulation models
 ~~~~~~~~~~~~~~~~~

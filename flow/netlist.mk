@@ -7,11 +7,10 @@ NETLIST_CASES   ?= tests/cases/top-smoke.txt
 NETLIST_TIMEOUT ?= 14400
 NETLIST_JOBS    ?= 3
 
-# The netlist keeps the power-on hold of 2^16 core cycles (1.31 ms). A partner that stops
-# training after the 4,096 flits of the specification has done so before the card can receive,
-# and the card never trains, so the partners send 49,152 (1.64 ms) the first time here. Set
-# NETLIST_ARGS empty to see the stall.
-NETLIST_ARGS    ?= +partner_first_training=49152
+# Plusargs added to every netlist test, for example +link_trace. The partners send only the
+# specification's 4,096 training flits, which is enough because the card's links train during
+# its power-on hold of 2^16 core cycles.
+NETLIST_ARGS    ?=
 
 # The logic cells come from the installed Yosys library, read as a library so that the
 # project's own I/O models and the block RAM model take precedence over its definitions. The

@@ -52,7 +52,7 @@ module chagres_top #(
   );
 
   // resets
-  logic       reset_por, core_reset, register_reset;
+  logic       reset_por, core_reset, link_reset, register_reset;
   logic       host_link_reset_request, part_link_reset_request;
   logic       sdram_reset, sdram_drain_request, bridge_reset;
   logic [4:0] reset_request;
@@ -79,8 +79,35 @@ module chagres_top #(
     .usb_reset_n             (usb_reset_n)
   );
 
-  // links
-  logic         sweep_busy;
+  // Reset the links on a power failure or a commanded core reset, but not for the power-on
+  // count, so that their receivers train on a partner's first training flits while the core is
+  // held. The commanded reset is the core reset outside power-on reset. It goes through a flop
+  // because the core reset and the synchronized power-on reset release on the same edge.
+  logic reset_por_core, core_reset_commanded;
+
+  ct_reset_sync por_core_sync (
+    .clk       (core_clk),
+    .reset_in  (reset_por),
+    .reset_out (reset_por_core)
+  );
+
+  always_ff @(posedge core_clk or posedge reset_por) begin
+    if (reset_por)
+      core_reset_commanded <= 1'b0;
+    else
+      core_reset_commanded <= core_reset & ~reset_por_core;
+  end
+
+  ct_reset_sync link_reset_sync (
+    .clk       (core_clk),
+    .reset_in  (~pll_locked | ~reset_button_n | core_reset_commanded),
+    .reset_out (link_reset)
+  );
+
+  // links, which send INIT only once the core is out of reset and no slice clears or sweeps
+  logic         sweep_busy, links_ready;
+
+  assign links_ready = ~sweep_busy & ~core_reset;
 
   logic         host_rx_req_valid, host_rx_req_ready, host_rx_req_last;
   logic [127:0] host_rx_req_data;
@@ -117,9 +144,9 @@ module chagres_top #(
     .tx_clk_pad           (host_tx_clk),
     .tx_data_pad          (host_tx_data),
     .core_clk             (core_clk),
-    .core_reset           (core_reset),
+    .core_reset           (link_reset),
     .link_reset_request   (host_link_reset_request),
-    .core_ready           (~sweep_busy),
+    .core_ready           (links_ready),
     .rx_req_valid         (host_rx_req_valid),
     .rx_req_ready         (host_rx_req_ready),
     .rx_req_data          (host_rx_req_data),
@@ -160,9 +187,9 @@ module chagres_top #(
     .tx_clk_pad           (part_tx_clk),
     .tx_data_pad          (part_tx_data),
     .core_clk             (core_clk),
-    .core_reset           (core_reset),
+    .core_reset           (link_reset),
     .link_reset_request   (part_link_reset_request),
-    .core_ready           (~sweep_busy),
+    .core_ready           (links_ready),
     .rx_req_valid         (part_rx_req_valid),
     .rx_req_ready         (part_rx_req_ready),
     .rx_req_data          (part_rx_req_data),

@@ -4,11 +4,12 @@ localparam longint NS = 1_000;
 localparam longint US = 1_000_000;
 localparam longint CORE_PERIOD_PS = 20_000;
 
-// The netlist holds power-on reset for 2^16 core cycles (1.31 ms) after the PLL locks
+// The netlist holds power-on reset for 2^16 core cycles (1.31 ms) after the PLL locks, and the
+// RTL for 2^POR_HOLD_LOG2
 `ifdef CT_NETLIST
 localparam longint CORE_RESET_LIMIT_US = 1_500;
 `else
-localparam longint CORE_RESET_LIMIT_US = 100;
+localparam longint CORE_RESET_LIMIT_US = 100 + (longint'(1) << POR_HOLD_LOG2) * CORE_PERIOD_PS / US;
 `endif
 
 int  host_window = 'h2A5;

@@ -1210,10 +1210,80 @@ task automatic test_training();
   end
 endtask
 
+// ------------------------------------------------------------ bring-up after the full power-on hold
+// The partners start at time zero and leave training after their 4,096 flits once their own
+// receivers have trained, long before the card's core leaves its power-on reset. Each step of
+// both links is noted as it happens and checked when it happens, so that a stalled bring-up
+// still shows which condition failed.
+longint bringup_at [string];
+
+function automatic bit bringup_step(input string step, input bit reached);
+  if (!reached || bringup_at.exists(step))
+    return 1'b0;
+  bringup_at[step] = $time;
+  note($sformatf("bringup: %s", step));
+  return 1'b1;
+endfunction
+
+function automatic bit partner_in_training(input int side);
+  return side == HOST ? host.link.state.name() == "TRAIN" : device.link.state.name() == "TRAIN";
+endfunction
+
+initial begin
+  string name;
+  longint hold_ps;
+  if ($value$plusargs("test=%s", name) && name == "bringup") begin
+    // let the plusargs set the partners up first
+    #1;
+    check(partner_first_training == 0 && host.link.training_flits == 4096 &&
+          device.link.training_flits == 4096,
+          "bringup: both partners send exactly 4,096 training flits from time zero");
+    while (!card_ready) begin
+      void'(bringup_step("PLL locked", dut.pll_locked === 1'b1));
+      if (bringup_step("core reset released", bringup_at.exists("PLL locked") && dut.core_reset === 1'b0)) begin
+        hold_ps = $time - bringup_at["PLL locked"];
+        check(hold_ps >= (longint'(1) << 16) * CORE_PERIOD_PS,
+              $sformatf("bringup: the core left power-on reset %0d us after the PLL locked, the full hold of 2^16 core cycles",
+                        hold_ps / US));
+        check(host.link.training_sent >= 4096 && device.link.training_sent >= 4096,
+              $sformatf("bringup: both partners had sent their 4,096 training flits before the core left power-on reset (%0d and %0d)",
+                        host.link.training_sent, device.link.training_sent));
+      end
+      void'(bringup_step("host partner receiver trained", host.link.rx_trained));
+      void'(bringup_step("device partner receiver trained", device.link.rx_trained));
+      void'(bringup_step("card host receiver trained", dut.host_link.train_state >= 3'd5));
+      void'(bringup_step("card partition receiver trained", dut.part_link.train_state >= 3'd5));
+      if (bringup_step("host partner sends INIT", !partner_in_training(HOST)))
+        check(bringup_at.exists("card host receiver trained"),
+              "bringup: the card's host receiver trained before the partner left training");
+      if (bringup_step("device partner sends INIT", !partner_in_training(DEVICE)))
+        check(bringup_at.exists("card partition receiver trained"),
+              "bringup: the card's partition receiver trained before the partner left training");
+      void'(bringup_step("host link up", dut.host_link_up === 1'b1));
+      void'(bringup_step("partition link up", dut.part_link_up === 1'b1));
+      #(100 * NS);
+    end
+  end
+end
+
+task automatic test_bringup();
+  int tag;
+  note("bringup: traffic on both links");
+  for (int i = 0; i < 4; i++) begin
+    command(HOST, OP_RD_NC, fresh_line(i), '0, ST_DONE, tag);
+    command(DEVICE, OP_WR_FULL, fresh_line(i), random_line(), ST_DONE, tag);
+  end
+  make_line_sets(8, 64);
+  fork
+    agent_traffic(HOST, 40 * US, 40, 20, 40);
+    agent_traffic(DEVICE, 40 * US, 40, 20, 40);
+  join
+endtask
+
 // ------------------------------------------------------------ test processes
 // Each test runs in its own process once the card is up, which keeps the simulator's code for
 // every test apart.
-string test_names [$] = '{"smoke", "random", "collide", "crc", "linkloss", "resets", "training", "r1_recall_after_grant", "r2_retire_window", "r3_touch_race", "r4_castout_race", "r5_histograms", "r6_write_vs_read", "r7_castout_flood", "r11_credit_leak", "s1_castout_into_write", "s2_castout_then_read", "s3_castout_behind_reads", "s4_castout_after_loss", "s5_lost_side_snoop", "s6_lost_touch_and_nak", "lost_count"};
+string test_names [$] = '{"smoke", "random", "collide", "crc", "linkloss", "resets", "training", "r1_recall_after_grant", "r2_retire_window", "r3_touch_race", "r4_castout_race", "r5_histograms", "r6_write_vs_read", "r7_castout_flood", "r11_credit_leak", "s1_castout_into_write", "s2_castout_then_read", "s3_castout_behind_reads", "s4_castout_after_loss", "s5_lost_side_snoop", "s6_lost_touch_and_nak", "lost_count", "bringup"};
 
 function automatic bit test_exists(input string name);
   foreach (test_names[i])
@@ -1253,5 +1323,6 @@ endfunction
 `CT_TEST("s5_lost_side_snoop", test_s5)
 `CT_TEST("s6_lost_touch_and_nak", test_s6)
 `CT_TEST("lost_count", test_lost_count)
+`CT_TEST("bringup", test_bringup)
 
 `undef CT_TEST

@@ -2,7 +2,9 @@
 
 `timescale 1ps / 1ps
 
-module tb_top;
+module tb_top #(
+  parameter int POR_HOLD_LOG2 = 8
+);
 
   import ct_tb_pkg::*;
 
@@ -77,7 +79,7 @@ module tb_top;
 
 `ifndef CT_NETLIST
   chagres_top #(
-    .POR_HOLD_LOG2(8)
+    .POR_HOLD_LOG2(POR_HOLD_LOG2)
   ) dut (
     .clk_osc, .reset_button_n, .led,
     .host_rx_clk, .host_rx_data, .host_tx_clk, .host_tx_data,

@@ -21,14 +21,19 @@ TOP_MODEL_H := $(wildcard refmodel/include/*.h) refmodel/dpi/ct_refmodel_dpi.h
 TOP_BINARY := $(TOP_DIR)/obj/tb_top
 TOP_TIMEOUT ?= 3600
 
-.PHONY: top-build top-smoke top-regress top-run top-faults
+TOP_JOBS    ?= 3
+
+# top-level parameters of the testbench, such as -GPOR_HOLD_LOG2=16
+TOP_PARAMETERS ?=
+
+.PHONY: top-build top-smoke top-regress top-run top-faults top-bringup
 
 top-build: $(TOP_BINARY)
 
 $(TOP_BINARY): $(TOP_RTL) $(TOP_MODELS) $(TOP_TB) $(TOP_HEADERS) $(TOP_MODEL_CPP) $(TOP_MODEL_H) tb/top/top.mk
 	@mkdir -p $(TOP_DIR)
-	verilator --binary --timing --timescale 1ps/1ps -j 4 --build-jobs 4 -O2 \
-	  -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-UNOPTFLAT \
+	verilator --binary --timing --timescale 1ps/1ps -j $(TOP_JOBS) --build-jobs $(TOP_JOBS) -O2 \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-UNOPTFLAT $(TOP_PARAMETERS) \
 	  --top-module tb_top --Mdir $(TOP_DIR)/obj -o tb_top \
 	  -Itb/top -Irefmodel/dpi \
 	  -CFLAGS "-std=c++17 -O1 -I$(CURDIR)/refmodel/include -I$(CURDIR)/refmodel/dpi" \
@@ -62,8 +67,17 @@ top-run: $(TOP_BINARY)
 top-smoke:
 	@$(MAKE) --no-print-directory top-run TOP_CASES=tests/cases/top-smoke.txt TOP_TIMEOUT=300
 
+# The regression runs the bring-up test too, and fails if either part fails
 top-regress:
-	@$(MAKE) --no-print-directory top-run TOP_CASES=tests/cases/top-regress.txt
+	@status=0; \
+	$(MAKE) --no-print-directory top-run TOP_CASES=tests/cases/top-regress.txt || status=1; \
+	$(MAKE) --no-print-directory top-bringup || status=1; \
+	exit $$status
+
+# The bring-up test needs the full power-on hold of 2^16 core cycles, so it has its own build
+top-bringup:
+	@$(MAKE) --no-print-directory top-run TOP_DIR=$(BUILD)/top-bringup \
+	  TOP_PARAMETERS=-GPOR_HOLD_LOG2=16 TOP_CASES=tests/cases/top-bringup.txt
 
 # Every check must be seen to fail: each line of the fault file runs a test with an injected
 # fault (name, plusargs, then "|" and the text of the check that must fail), and passes only
