@@ -16,9 +16,8 @@ listed in `scripts/checks.txt`, six at a time, prints each as it finishes, and e
 `N passed, N failed`. Each check is a make target and leaves its log in `build/checks/`. The
 longest check is `flow-pack`, which synthesizes the whole design and packs it for the device.
 
-The last local run of `.ci/run` on a clean clone of commit `12c59c9`, with an empty HOME,
-ended with `24 passed, 0 failed` in 12 minutes 49 seconds. Later commits change only documents
-and run records.
+The last local run of `.ci/run` on a clean clone of commit `5bf1c45`, with an empty HOME,
+ended with `24 passed, 0 failed` in 15 minutes 55 seconds.
 
 ## Documents
 
@@ -52,7 +51,8 @@ and run records.
 | `make model-planted` | The Murphi models with eight planted faults, each of which must be caught |
 | `make slicever-regress` | Every slice-level test list against the reference model |
 | `make linkver-regress` | Every pin-level link test |
-| `make top-regress` | Every top-level test |
+| `make top-regress` | Every top-level test, then `make top-bringup` |
+| `make top-bringup` | Both links brought up after the full power-on hold of 2^16 core cycles, then traffic |
 | `make top-faults` | The top-level smoke run with one injected fault at a time |
 | `make slice-ooc`, `link-ooc`, `sdram-ooc`, `translator-ooc`, `trace-ooc` | Each unit alone, out of context |
 | `make link-ooc-seeds` | The link alone on seeds 1 to 4 |
@@ -74,40 +74,42 @@ Figures name the run record they come from, and the record names its commit.
 | Item | Figure | Record |
 |---|---|---|
 | Protocol model-checked before the slice RTL | message model 944,584 states, with link loss 1,705,254, pipeline 53,884; all pass in about 1.5 minutes | `runs/2026-12-20-model-message.md`, `runs/2026-12-20-model-pipeline.md` |
-| Reference model unit tests | 179 checks pass, including every case file and the Murphi counterexamples | `make refmodel-test` |
+| Reference model unit tests | 180 checks pass, including every case file and the Murphi counterexamples | `make refmodel-test` |
 | Top-level smoke run on the real pins against the reference model | 351 commands, CRC errors both ways, a commanded link reset; final states, memory and lost-line counts agree | `runs/2026-12-20-top-sim.md` |
 | Sustained rate through the slices | 3.47 to 4.03 M line transfers a second against 2.5 M | `runs/2026-12-20-top-sim.md`, test `random` |
 | Castout-versus-read collisions at every offset, both directions | 804 trials each, all four races | `runs/2026-12-20-top-sim.md`, test `collide` |
-| Directed tests of review findings R1 to R7, R11 and S1 to S6 at the top level | all pass on commits `3ac86cc` and `12c59c9` | `runs/2026-12-20-top-sim.md`, `runs/2026-12-20-trace.md` |
-| Pulled cable, companion reset and each domain's reset in mid-traffic | top-level `linkloss` and `resets` pass; all 22 top-level tests pass on commits `3ac86cc` (also with two other simulator seeds) and `12c59c9` | `runs/2026-12-20-top-sim.md` |
+| Directed tests of review findings R1 to R7, R11 and S1 to S6 at the top level | all pass on commit `5bf1c45` | `runs/2026-12-20-top-sim.md`, `runs/2026-12-20-trace.md` |
+| Pulled cable, companion reset and each domain's reset in mid-traffic | top-level `linkloss` and `resets` pass; all 22 top-level tests pass on commit `5bf1c45`; `resets` passes on simulator seeds 1 to 9 after the SDRAM cut-write fix | `runs/2026-12-20-top-sim.md`, `runs/2026-12-21-sdram-reset.md` |
 | Hardware histograms equal to the model's counts at full rate (R5) | 1,381 trace entries, none lost, every histogram word equal | `runs/2026-12-20-trace.md` |
 | Link at full rate | 30.0 M flits/s a direction with data packets, no message lost under CRC errors | `runs/2026-12-20-link-sim.md` |
 | Link clock out of context | 161.2 / 169.5 / 180.3 / 179.1 MHz on seeds 1 to 4 against 160 MHz; core clock 101.5 MHz or more (commit `de688b0`) | `runs/2026-12-20-link-area.md` |
 | SDRAM rate and timing | 3.1 to 3.6 M lines/s for every mix, no timing violation in the SDRAM model, refresh gap at most 914 of 976 cycles | `runs/2026-12-20-sdram-smoke.md` |
 | SDRAM controller timing out of context | 177 to 184 MHz on the SDRAM clock and 106 to 116 MHz on the core clock, seeds 1 to 4 | `runs/2026-12-20-sdram-ooc.md` |
-| Router and merge timing out of context | 126.33 MHz against 67 MHz | `runs/2026-12-20-translator-ooc.md` |
+| Router and merge timing out of context | 139.82 and 139.84 MHz on seeds 1 and 2 against 67 MHz (commit `56249ac`) | `runs/2026-12-21-router-area.md` |
+| Slice ordering loop out of context | 70.34 / 68.34 / 71.44 / 67.76 MHz on seeds 1 to 4 against 67 MHz (slice of commit `f07b87c`, unchanged since) | `runs/2026-12-21-slice-area.md` |
+| Link bring-up after the full power-on hold | both links up at 1,485.6 us with partners that send exactly 4,096 training flits from time zero (`make top-bringup`, 25 checks) | `runs/2026-12-21-link-bringup.md` |
+| SDRAM line writes cut by a core reset | no word of another line is ever written; the SDRAM smoke test cuts writes at 48 offsets and reads every line back | `runs/2026-12-21-sdram-reset.md` |
 | Trace capture timing out of context | 69.65 MHz against 67 MHz, seed 1 | `runs/2026-12-20-trace.md` |
-| Line coverage of the RTL under the top-level regression | 3,709 of 3,882 lines, 95.5%, against 90% (RTL of commit `3cda649`) | `runs/2026-12-20-coverage-netlist.md` |
+| Line coverage of the RTL under the top-level regression | 3,855 of 4,031 lines, 95.6%, against 90% (RTL of commit `5bf1c45`) | `runs/2026-12-21-coverage-fourstate.md` |
+| Whole design placed, routed and packed (first full-size run) | seeds 1 and 2 of the RTL of commit `56249ac` route with the flow's router1 and meet every clock: core 50.95 / 54.09 MHz against 50, host link 149.54 / 157.26 and partition link 162.97 / 152.84 against 120, SDRAM 158.50 / 151.98 against 125, bridge 121.89 / 147.17 against 100, register 60.79 / 65.33 against 25; the runs had `--timing-allow-fail`, which changed nothing; the bitstream of seed 2 packs | `runs/2026-12-21-full-pnr-3.md`, with its placement picture |
 | Pins | every port on its pin with its I/O standard; the pin check passes and each of its 21 bad cases fails | `make platform-pincheck-test` |
-| Four-state run of the top level under Icarus | 24 of 24 control outputs known for 210 us after reset, with idle link pins | `runs/2026-12-20-signoff.md` |
-| Planted faults in CI | six faults drawn (constraints, SDRAM engine, router, slice, link receiver, link package) are caught; one drawn router fault shown equivalent and replaced; two link faults were first missed and caught after the link smoke test gained its credit checks | `tests/cases/mutations.tsv`, `make mutation-test` |
+| Four-state run of the top level under Icarus | 24 of 24 control outputs known for 210 us after reset, with idle link pins (RTL of commit `5bf1c45`) | `runs/2026-12-21-coverage-fourstate.md` |
+| Planted faults in CI | seven rows run (constraints, SDRAM engine, router, slice, link receiver, link package, link training) and each is caught; row 3 left the table when the router rework removed its line; row 8 (a reset loop of the link's training) is judged equivalent by reading and stays listed; two link faults were first missed and caught after the link smoke test gained its credit checks | `tests/cases/mutations.tsv`, `make mutation-test` |
 
 ### Open
 
 | Item | Best figure | Cause | Record |
 |---|---|---|---|
-| Slice ordering loop out of context | 72.00 / 66.97 / 62.18 / 72.27 MHz on seeds 1 to 4 against 67 MHz for commit `12c59c9`; all four seeds met at commit `d21b97f` (70.74 to 74.65 MHz) | placement: the ordering loop on seed 2, a long route from stage D to an ownership block on seed 3 | `runs/2026-12-20-slice-ooc.md` |
-| Size against the budget | 58,170 LUT4 + 1,847 CCU2C (61,864 LUTs against 51,500), 138 EBR against 134 (commit `21e7592`) | Each slice takes about 10,500 LUTs against 7,000; the trace takes 28 EBR against 24 because the latency start times are not in the budget | `runs/2026-12-20-full-pnr-2.md` |
-| Whole-design place and route | not routed in six attempts at 78% logic fill: router2's overused wires fell to 30,708 and rose again; router1 stalled; a spread heap placement, a slice floorplan and a global core reset did no better | logic fill | `runs/2026-12-20-full-pnr-2.md` |
-| Core clock, whole design | 43.35 MHz estimated after placement of commit `d21b97f`, against 50 MHz; SDRAM 117.04, links 109.13 and 114.13 against 125 and 120 | spread of the slices over the device | `runs/2026-12-20-full-pnr-2.md`, with its placement picture |
-| Four seeds, hold, clock crossings bounded in routed delays, bitstream | not run on the whole design; the checks exist and fail on their bad inputs (`make signoff-test`) | no routed design yet | `runs/2026-12-20-signoff.md` |
-| Netlist smoke run | 26 of 28 checks pass; the netlist's pins run a few cycles apart from the RTL's from the release of power-on reset on, cause not found | not traced yet | `runs/2026-12-20-coverage-netlist.md` |
-| Link bring-up after the real power-on hold | neither link trains when the partners send the minimum of 4,096 training flits from time zero, because they finish before the card leaves its 1.31 ms power-on reset; the RTL runs hide it with a 256-cycle hold | a gap in the training rules of the specification | `runs/2026-12-20-coverage-netlist.md` |
+| Size against the budget | 49,192 LUT4 + 1,845 CCU2C (52,882 LUTs against 51,500), 31,638 flip-flops, 138 EBR against 134 (RTL of commit `56249ac`) | Each slice takes about 9,050 LUTs against 7,000; the trace takes 28 EBR against 24 because the latency start times are not in the budget | `runs/2026-12-21-full-pnr-3.md` |
+| Four seeds without `--timing-allow-fail`, hold, clock crossings bounded in routed delays | not yet run on a routed netlist; seeds 1 and 2 of commit `56249ac` route and meet every clock (see *Met*), seed 3 did not route | router1 needs about 40 minutes a seed, and a seed can fail to route | `runs/2026-12-21-full-pnr-3.md`, `runs/2026-12-20-signoff.md` |
+| Netlist smoke run | 23 of 28 checks pass with both links up after the full power-on hold (RTL of `f9d9a4e` with the link reset of `5bf1c45`); the netlist's pins run apart from the RTL's | not traced to its end; the PLL model's lock edge is a suspect | `runs/2026-12-21-link-bringup.md`, `runs/2026-12-20-coverage-netlist.md` |
 
 ### Known issues
 
-1. The design is over its LUT budget and fills 78% of the device's logic cells. No attempt has
-   routed it (see *Open*), so no clock is shown to meet its target on the full device.
+1. The design is over its LUT budget (52,882 against 51,500) and fills 68% of the device's
+   logic cells. router1 takes about 40 minutes to route it, one of the three seeds tried on
+   commit `56249ac` did not route (seed 3, stopped with 188,011 arcs left), and router2 does not
+   route it at all (`runs/2026-12-21-full-pnr-3.md`).
 2. The lost-line counts of the slices and the model now agree in all 92 slice-level link-loss
    runs, after three fixes at the loss edge (commits `a013102` and `47a421a`). Two of the three
    were in the model's rule, so the count is a definition that the specification now states,
@@ -130,7 +132,8 @@ Figures name the run record they come from, and the record names its commit.
     masked write are not tested.
 12. nextpnr gives the global clock trees zero skew and checks no hold; the hold check assumes
     0.3 ns of skew inside one tree.
-13. A planted-fault table of seven rows is small; later draws only add rows.
+13. A planted-fault table of eight rows is small; later draws only add rows. Row 8 is judged
+    equivalent by reading the training block, not proved.
 14. The held-match rule of model finding F4 is built, but in this RTL retirements are at least
     five cycles apart, so two held entries never meet; its assertion was seen to fire only on a
     copy with a 60-cycle hold.
@@ -141,16 +144,31 @@ Figures name the run record they come from, and the record names its commit.
 17. Line coverage counts a line when a Verilator statement or branch point lists it. Verilator
     5.046 never counts a branch of a function that ends in `return`, so 33 lines of such
     functions read as uncovered although they run. Ten registers are never accessed by a test of
-    the regression, and the figure is that of the RTL before this session's trace rework.
+    the regression.
 18. In the netlist run the monitor and the reference model's slice-port checks read the RTL that
     runs beside the netlist, so they reach the netlist only through the equality of the pins,
     which fails (see *Open*).
 19. If a slice's message toward a side is under way at the moment that side's link comes back,
     the merge has dropped its front while the side was down, and the link would send its tail as
     a new message. Found by reading; no test produced it.
-20. With the real power-on hold of 1.31 ms, partners that send only the minimum of 4,096
-    training flits from time zero finish before the card can receive, and neither link trains
-    (see *Open*). The training rules of the specification do not cover a card that comes out of
-    reset after its partner has trained.
+20. The training rules of the specification have two gaps, which the card's links now avoid
+    only at power-on with partners that start training when the card powers up. A partner that
+    enters training more than about 35 us before the card's receiver runs can spend its 4,096
+    minimum flits before the card has trained, and the link stays down; counting the minimum
+    from the moment a side's own receive side is trained would close it. And a side waiting in
+    INIT ignores new training, so a link that restarts in that window (a cable pulled during
+    the power-on hold, a link reset during the sweep) stays down; two probes show both
+    (`runs/2026-12-21-link-bringup.md`). Neither rule change is built.
 21. The deadlock fixed in `3ac86cc` (a header holding the merge while its slice's read engine
     waits on a memory write) showed only on one seed of one test; no test forces that pattern.
+22. `ct_slice_output` can pop a message while the engine has not yet taken its previous `sent`
+    report, which would overwrite that report. Found by reading; the timing is the same as
+    before the output rework, and no test produced it.
+23. `router_test` does not check which side goes first; a copy of the router in which one side
+    kept the turn passed it. The top-level race tests cover both sides meeting in one cycle.
+24. The ready paths that cross from a slice through the router or the merge, and from the
+    partition link through the device adapter into the router, are not timed out of context;
+    only the whole-design run times them.
+25. A message that a slice holds back now also holds the other side's messages of its class to
+    the other slices, because the router shares one register per class. The specification
+    argues that this adds no cycle of waits; no test forces a long hold.

@@ -1,8 +1,7 @@
 # Slice area: output streams, waiter links and resets
 
-The whole design does not route at 78% logic fill, so this run (RTL of the commit that adds
-this record) makes the coherence slice
-smaller without changing what it does at its ports. Each step was measured with
+The whole design does not route at 78% logic fill, so this run (RTL of commit `f07b87c`) makes
+the coherence slice smaller without changing what it does at its ports. Each step was measured with
 `synth_ecp5 -nowidelut` on `ct_slice` alone, and the LUTs were attributed to the flip-flop,
 RAM or port that each one feeds (a LUT that feeds several is shared out between them).
 
@@ -62,17 +61,26 @@ The slice is now 9,767 LUT-equivalents against the 7,000 of the budget table, so
 
 `make slice-ooc` at 67 MHz, seeds side by side, each in its own build folder.
 
-| Seed | HEAD (MHz) | After (MHz) |
+| Seed | `f9d9a4e` (MHz) | Before `no_rw_check` (MHz) |
 |---|---|---|
 | 1 | 72.00 | 72.61 |
 | 2 | 66.97 | 70.44 |
 | 3 | 62.18 | 69.55 |
 | 4 | 72.27 | 69.92 |
 
-All four seeds meet 67 MHz. Seed 1 ends in the ordering loop (`m_wb_head` through the verdict
-to `m_tail`, 13.77 ns), and seeds 2 to 4 in the event engine's write of an `answer_wait` flag
-(14.20 to 14.38 ns). nextpnr reports 4,951 flip-flops, 10,249 logic cells and 66 RAM write cells
-(`TRELLIS_RAMW`) on every seed.
+With `no_rw_check` on the RAM wrapper (commit `f07b87c`, the slice as committed), `make
+slice-ooc` gives:
+
+| Seed | Max frequency (MHz) |
+|---|---|
+| 1 | 70.34 |
+| 2 | 68.34 |
+| 3 | 71.44 |
+| 4 | 67.76 |
+
+All four seeds meet 67 MHz both times. Before `no_rw_check`, seed 1 ended in the ordering loop
+(`m_wb_head` through the verdict to `m_tail`, 13.77 ns), and seeds 2 to 4 in the event engine's
+write of an `answer_wait` flag (14.20 to 14.38 ns).
 
 ## Tests
 
@@ -103,5 +111,5 @@ output length check ("RSP_DATA ... has 8 beats") and its memory port check ("mem
   into distributed RAM, because their index is known only at the end of stage C and the verdict
   needs them early in stage D.
 - The slice is still 1.4 times its budget of 7,000 LUTs.
-- The out-of-context timing above is of the slice before `no_rw_check`; the four-state run and
-  the netlist smoke run were not repeated.
+- The four-state run and the netlist smoke run were not repeated with this slice alone; see the
+  README for the runs on the integrated design.
