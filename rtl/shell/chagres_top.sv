@@ -107,7 +107,14 @@ module chagres_top #(
   // links, which send INIT only once the core is out of reset and no slice clears or sweeps
   logic         sweep_busy, links_ready;
 
-  assign links_ready = ~sweep_busy & ~core_reset;
+  // Register the ready before the links synchronize it, because the OR of the slices' sweep
+  // flags can glitch.
+  always_ff @(posedge core_clk or posedge core_reset) begin
+    if (core_reset)
+      links_ready <= 1'b0;
+    else
+      links_ready <= ~sweep_busy;
+  end
 
   logic         host_rx_req_valid, host_rx_req_ready, host_rx_req_last;
   logic [127:0] host_rx_req_data;

@@ -92,6 +92,7 @@ Figures name the run record they come from, and the record names its commit.
 | Trace capture timing out of context | 69.65 MHz against 67 MHz, seed 1 | `runs/2026-12-20-trace.md` |
 | Line coverage of the RTL under the top-level regression | 3,855 of 4,031 lines, 95.6%, against 90% (RTL of commit `5bf1c45`) | `runs/2026-12-21-coverage-fourstate.md` |
 | Whole design placed, routed and packed (first full-size run) | seeds 1 and 2 of the RTL of commit `56249ac` route with the flow's router1 and meet every clock: core 50.95 / 54.09 MHz against 50, host link 149.54 / 157.26 and partition link 162.97 / 152.84 against 120, SDRAM 158.50 / 151.98 against 125, bridge 121.89 / 147.17 against 100, register 60.79 / 65.33 against 25; the runs had `--timing-allow-fail`, which changed nothing; the bitstream of seed 2 packs | `runs/2026-12-21-full-pnr-3.md`, with its placement picture |
+| Hold on the routed design | seeds 1 and 2 of commit `56249ac`: 82,989 paths each, none failing, worst slack 0.228 ns (partition link receive buffer, under the 0.3 ns tree-skew allowance) | `runs/2026-12-21-signoff-routed.md` |
 | Pins | every port on its pin with its I/O standard; the pin check passes and each of its 21 bad cases fails | `make platform-pincheck-test` |
 | Four-state run of the top level under Icarus | 24 of 24 control outputs known for 210 us after reset, with idle link pins (RTL of commit `5bf1c45`) | `runs/2026-12-21-coverage-fourstate.md` |
 | Planted faults in CI | seven rows run (constraints, SDRAM engine, router, slice, link receiver, link package, link training) and each is caught; row 3 left the table when the router rework removed its line; row 8 (a reset loop of the link's training) is judged equivalent by reading and stays listed; two link faults were first missed and caught after the link smoke test gained its credit checks | `tests/cases/mutations.tsv`, `make mutation-test` |
@@ -101,7 +102,7 @@ Figures name the run record they come from, and the record names its commit.
 | Item | Best figure | Cause | Record |
 |---|---|---|---|
 | Size against the budget | 49,192 LUT4 + 1,845 CCU2C (52,882 LUTs against 51,500), 31,638 flip-flops, 138 EBR against 134 (RTL of commit `56249ac`) | Each slice takes about 9,050 LUTs against 7,000; the trace takes 28 EBR against 24 because the latency start times are not in the budget | `runs/2026-12-21-full-pnr-3.md` |
-| Four seeds without `--timing-allow-fail`, hold, clock crossings bounded in routed delays | not yet run on a routed netlist; seeds 1 and 2 of commit `56249ac` route and meet every clock (see *Met*), seed 3 did not route | router1 needs about 40 minutes a seed, and a seed can fail to route | `runs/2026-12-21-full-pnr-3.md`, `runs/2026-12-20-signoff.md` |
+| Four seeds without `--timing-allow-fail`, clock crossings bounded in routed delays | no run of four seeds without the option yet; the crossing check on the routed netlist of seed 2 lists 1,087 crossings and fails 149 (SDRAM FIFO data whose Gray pointers it does not find, the link gearing reset at the IOLOGIC, unbounded dual-clock block RAM reads, and a glitch-prone synchronizer input, now fixed) | each failing kind still to be judged a design fault or a gap of the check | `runs/2026-12-21-signoff-routed.md`, `runs/2026-12-21-full-pnr-3.md` |
 | Netlist smoke run | 23 of 28 checks pass with both links up after the full power-on hold (RTL of `f9d9a4e` with the link reset of `5bf1c45`); the netlist's pins run apart from the RTL's | not traced to its end; the PLL model's lock edge is a suspect | `runs/2026-12-21-link-bringup.md`, `runs/2026-12-20-coverage-netlist.md` |
 
 ### Known issues
@@ -172,3 +173,8 @@ Figures name the run record they come from, and the record names its commit.
 25. A message that a slice holds back now also holds the other side's messages of its class to
     the other slices, because the router shares one register per class. The specification
     argues that this adds no cycle of waits; no test forces a long hold.
+26. The clock-crossing check fails 149 of the 1,087 crossings of the first routed netlist. The
+    links' ready input was a real fault (a synchronizer fed by logic) and is fixed; the other
+    kinds (SDRAM FIFO data paths, the gearing reset at the IOLOGIC reset pins, the dual-clock
+    block RAM reads of the link receive buffers and the SDRAM read queue, the bridge answer
+    FIFO) were not judged yet (`runs/2026-12-21-signoff-routed.md`).
