@@ -14,11 +14,12 @@ RTL_VERILOG := $(sort $(wildcard rtl/fpga/*.v rtl/shell/*.v rtl/shell/*/*.v))
 
 .PHONY: flow-synth flow-pack flow-pnr flow-bit flow-seeds
 
-# synthesize only when a source's content changes
+# Synthesize only when a source's content changes. Each make writes its own temporary file,
+# because flow-seeds runs four of them at once.
 $(FLOW_DIR)/sources.sha: FORCE
 	@mkdir -p $(FLOW_DIR)
-	@cat $(RTL_SOURCES) $(RTL_VERILOG) flow/synth.tcl | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; cat $(RTL_SOURCES) $(RTL_VERILOG) flow/synth.tcl | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(FLOW_DIR)/chagres.json: $(FLOW_DIR)/sources.sha
 	TOP=chagres_top OUT_JSON=$@ SOURCES="$(RTL_SOURCES)" VERILOG="$(RTL_VERILOG)" \
