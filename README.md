@@ -16,8 +16,8 @@ listed in `scripts/checks.txt`, six at a time, prints each as it finishes, and e
 `N passed, N failed`. Each check is a make target and leaves its log in `build/checks/`. The
 longest check is `flow-pack`, which synthesizes the whole design and packs it for the device.
 
-The last local run of `.ci/run` on a clean clone of commit `5bf1c45`, with an empty HOME,
-ended with `24 passed, 0 failed` in 15 minutes 55 seconds.
+The last local run of `.ci/run` on a clean clone of commit `0b439dc`, with an empty HOME,
+ended with `24 passed, 0 failed` in 15 minutes 30 seconds.
 
 ## Documents
 
@@ -101,13 +101,13 @@ Figures name the run record they come from, and the record names its commit.
 
 | Item | Best figure | Cause | Record |
 |---|---|---|---|
-| Size against the budget | 49,192 LUT4 + 1,845 CCU2C (52,882 LUTs against 51,500), 31,638 flip-flops, 138 EBR against 134 (RTL of commit `56249ac`) | Each slice takes about 9,050 LUTs against 7,000; the trace takes 28 EBR against 24 because the latency start times are not in the budget | `runs/2026-12-21-full-pnr-3.md` |
+| Size against the budget | 49,541 LUT4 + 1,847 CCU2C (53,235 LUTs against 51,500), 31,647 flip-flops, 138 EBR against 134 (RTL of commit `0b439dc`; 52,882 LUTs at `56249ac`, the routed runs) | Each slice takes about 9,050 LUTs against 7,000; the trace takes 28 EBR against 24 because the latency start times are not in the budget | `runs/2026-12-21-full-pnr-3.md` |
 | Four seeds without `--timing-allow-fail`, clock crossings bounded in routed delays | no run of four seeds without the option yet; the crossing check on the routed netlist of seed 2 lists 1,087 crossings and fails 149 (SDRAM FIFO data whose Gray pointers it does not find, the link gearing reset at the IOLOGIC, unbounded dual-clock block RAM reads, and a glitch-prone synchronizer input, now fixed) | each failing kind still to be judged a design fault or a gap of the check | `runs/2026-12-21-signoff-routed.md`, `runs/2026-12-21-full-pnr-3.md` |
 | Netlist smoke run | 23 of 28 checks pass with both links up after the full power-on hold (RTL of `f9d9a4e` with the link reset of `5bf1c45`); the netlist's pins run apart from the RTL's | not traced to its end; the PLL model's lock edge is a suspect | `runs/2026-12-21-link-bringup.md`, `runs/2026-12-20-coverage-netlist.md` |
 
 ### Known issues
 
-1. The design is over its LUT budget (52,882 against 51,500) and fills 68% of the device's
+1. The design is over its LUT budget (53,235 against 51,500) and fills about 68% of the device's
    logic cells. router1 takes about 40 minutes to route it, one of the three seeds tried on
    commit `56249ac` did not route (seed 3, stopped with 188,011 arcs left), and router2 does not
    route it at all (`runs/2026-12-21-full-pnr-3.md`).

@@ -140,6 +140,24 @@ the core on seed 3, a seed that did not route) was well below the routed figures
 `ecppack --compress` packs the configuration of seed 2 into a bitstream of 1,558,178 bytes in
 5 seconds. The placement picture above is the routed design of seed 2.
 
+## Synthesis of the final RTL
+
+`make flow-synth` on commit `0b439dc` (the link reset of the bring-up fix, the SDRAM cut-write fix
+and the registered link ready on top of `56249ac`):
+
+```
+LUT4             49541
+TRELLIS_FF       31647
+CCU2C            1847
+TRELLIS_DPR16X4  551
+LUT4 + 2 x CCU2C 53235 against 51500
+DP16KD 138 against 134
+```
+
+`make flow-seeds` on it started only seed 2: its four makes recomputed the source checksum at once
+through one temporary file, and three of them failed before placing. Commit `b15ed4c` gives each
+make its own temporary file.
+
 ## Not run
 
 Seed 4, a run without `--timing-allow-fail`, the hold check and the routed crossing bounds
