@@ -2170,6 +2170,18 @@ pin of the netlist must equal the RTL's. The two are compared every 250 ps, and 
 counts when it lasts two samples. Both keep the synthesized power-on hold of 2^16 core cycles, so
 the netlist run waits 1.31 ms for the core reset.
 
+Two simulations of one design agree only if every input that the design samples changes away
+from the clock edges that sample it. An input that a model changes in the same time step as such
+an edge is a race, which Verilator can resolve one way in the netlist and the other way in the
+RTL, and the two then run a cycle apart from there on. The PLL model moves LOCK off its output
+edges for this reason (see *Simulation models*). The link partners, the SDRAM model and the bridge
+chip model change their outputs from timed processes, which Verilator runs before the logic of
+that time step.
+
+``make flow-netlist-fault`` runs the first test of the list with the netlist's heartbeat light
+(``led[7]``) inverted from the end of bring-up on (``+inject=netlist_pins``). It passes only when
+the pin comparison is the one check of the run that fails.
+
 The following checks therefore read the RTL and reach the netlist only through the equality of
 the pins: the slice monitor and every prediction of the reference model at the slice ports, the
 final ownership state (backdoor into the ownership blocks), the card's credit counts of the
@@ -2210,7 +2222,9 @@ check, and counts it. Verilator stops at the first ``$error`` unless you raise t
        rises ``8 (x_CPHASE - (x_DIV - 1)) + x_FPHASE`` eighths of a VCO period after the
        feedback output, which rises with CLKI. Outputs start after 4 steady CLKI periods. LOCK
        rises after 256 steady CLKI periods (``+ecp5_pll_lock_cycles=N`` changes this) and falls
-       on RST, on a period change of more than 0.5% or when CLKI stops for 4 periods. RST stops
+       on RST, on a period change of more than 0.5% or when CLKI stops for 4 periods. It
+       changes a sixteenth of a VCO period after the model decides it, which is never on an
+       output edge, so every flop on the outputs takes it in a defined cycle. RST stops
        the outputs low, and a disabled output stays low. The model checks a phase detector of
        3.125 to 400 MHz, a VCO of 400 to 800 MHz and outputs of 3.125 to 400 MHz. With an
        external FEEDBK_PATH, CLKFB must toggle or LOCK never rises

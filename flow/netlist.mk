@@ -21,7 +21,7 @@ YOSYS_ECP5_CELLS = $(YOSYS_DATDIR)/ecp5
 # the primitive models of top.mk and the block RAM model, which the RTL run does not need
 NETLIST_MODELS = $(TOP_MODELS) tb/top/DP16KD.sv
 
-.PHONY: flow-netlist flow-netlist-build flow-netlist-smoke flow-netlist-ramtest
+.PHONY: flow-netlist flow-netlist-build flow-netlist-smoke flow-netlist-fault flow-netlist-ramtest
 
 flow-netlist: $(NETLIST_VERILOG)
 
@@ -73,6 +73,22 @@ flow-netlist-smoke: $(NETLIST_BINARY)
 	done < $(NETLIST_CASES); \
 	echo "flow-netlist: $$passed passed, $$failed failed$${failed_names:+:$$failed_names}"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# Run the first test of the list with the netlist's heartbeat light inverted after bring-up. The
+# pin comparison must be the one check that fails.
+flow-netlist-fault: $(NETLIST_BINARY)
+	@read -r name arguments < <(grep -vE "^ *(#|$$)" $(NETLIST_CASES) | head -n 1); \
+	log=$(NETLIST_DIR)/fault_netlist_pins.log; \
+	echo "flow-netlist: running $$name $$arguments $(NETLIST_ARGS) +inject=netlist_pins"; \
+	timeout $(NETLIST_TIMEOUT) stdbuf -oL $(NETLIST_BINARY) +test=$$name +verilator+error+limit+1000 $$arguments \
+	  $(NETLIST_ARGS) +inject=netlist_pins > $$log 2>&1; \
+	grep -E "^[0-9]+ ps: FAIL|^[0-9]+ passed, [0-9]+ failed$$" $$log; \
+	if grep -q "ps: FAIL netlist outputs equal the RTL's" $$log && \
+	   grep -E "^[0-9]+ passed, [0-9]+ failed$$" $$log | tail -n 1 | grep -Eq " 1 failed$$"; then \
+	  echo "flow-netlist-fault: PASS, the pin comparison catches the inverted light"; \
+	else \
+	  echo "flow-netlist-fault: FAIL, the pin comparison did not catch the fault alone, log $$log"; exit 1; \
+	fi
 
 # The block RAM model against a plain array, in the shapes that synthesis uses; the run with a
 # corrupted expectation must fail

@@ -270,12 +270,33 @@ module EHXPLLL #(
   initial run_output(2);
   initial run_output(3);
 
+  // Drive LOCK a sixteenth of a VCO period after the decision, halfway between two phase steps.
+  // The decision falls on an output edge, and a flop on that edge could take it in either cycle,
+  // so two simulations of one design would run a cycle apart.
+  logic lock_pin = 1'b0;
+
+`ifdef VERILATOR
+  always @(lock_level) begin
+    fork
+      automatic logic value = lock_level;
+      automatic realtime delay_ps = vco_period / 16.0;
+      begin
+        #(delay_ps);
+        lock_pin = value;
+      end
+    join_none
+  end
+`else
+  always @(lock_level)
+    lock_pin <= #(vco_period / 16.0) lock_level;
+`endif
+
   assign CLKOP    = clock_level[0];
   assign CLKOS    = clock_level[1];
   assign CLKOS2   = clock_level[2];
   assign CLKOS3   = clock_level[3];
-  assign LOCK     = lock_level;
-  assign INTLOCK  = lock_level;
+  assign LOCK     = lock_pin;
+  assign INTLOCK  = lock_pin;
   assign REFCLK   = CLKI;
   assign CLKINTFB = clock_level[FEEDBACK_OUTPUT];
 

@@ -15,9 +15,11 @@ wire [31:0] rtl_sdram_dq;
 wire        rtl_usb_wr_n, rtl_usb_rd_n, rtl_usb_oe_n, rtl_usb_reset_n;
 wire [31:0] rtl_usb_data;
 wire [3:0]  rtl_usb_be;
+wire [7:0]  netlist_led;
+logic       heartbeat_fault = 1'b0;
 
 chagres_netlist netlist (
-  .clk_osc, .reset_button_n, .led,
+  .clk_osc, .reset_button_n, .led(netlist_led),
   .host_rx_clk, .host_rx_data, .host_tx_clk, .host_tx_data,
   .part_rx_clk, .part_rx_data, .part_tx_clk, .part_tx_data,
   .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
@@ -38,6 +40,14 @@ chagres_top dut (
   .usb_wr_n(rtl_usb_wr_n), .usb_rd_n(rtl_usb_rd_n), .usb_oe_n(rtl_usb_oe_n),
   .usb_reset_n(rtl_usb_reset_n)
 );
+
+// +inject=netlist_pins inverts the netlist's heartbeat light from the end of bring-up on
+assign led = netlist_led ^ {heartbeat_fault, 7'b0};
+
+initial begin
+  wait (card_ready);
+  heartbeat_fault = inject_now("netlist_pins");
+end
 
 // Drive the RTL's bidirectional pins as the SDRAM and the bridge chip drive the board's
 for (genvar lane = 0; lane < 4; lane++) begin : g_rtl_sdram_lane
@@ -82,17 +92,13 @@ endfunction
 
 // Sample every 250 ps and count a difference only when it lasts two samples, because the two
 // designs reach a new value in different delta cycles of one time step. Report the first 20
-// samples that differ and the first difference of each group. +inject=netlist_pins marks the
-// bridge data as different from the end of bring-up on.
+// samples that differ and the first difference of each group.
 initial begin
-  logic [GROUPS-1:0] difference, previous, flipped, lasting;
+  logic [GROUPS-1:0] difference, previous, lasting;
   previous = '0;
-  flipped = '0;
   forever begin
     #250;
-    if (card_ready && inject_now("netlist_pins"))
-      flipped = GROUPS'(1) << (GROUPS - 1);
-    difference = differing_groups() | flipped;
+    difference = differing_groups();
     lasting = difference & previous;
     if (lasting != 0) begin
       netlist_differences++;
@@ -100,8 +106,7 @@ initial begin
         if (lasting[group]) begin
           group_differences[group]++;
           if (group_differences[group] == 1 || netlist_differences <= 20)
-            note($sformatf("netlist and RTL outputs differ: %s %s%s", GROUP_NAMES[group], group_values(group),
-                           flipped[group] ? " (injected)" : ""));
+            note($sformatf("netlist and RTL outputs differ: %s %s", GROUP_NAMES[group], group_values(group)));
         end
     end
     previous = difference;

@@ -103,7 +103,7 @@ Figures name the run record they come from, and the record names its commit.
 |---|---|---|---|
 | Size against the budget | 49,541 LUT4 + 1,847 CCU2C (53,235 LUTs against 51,500), 31,647 flip-flops, 138 EBR against 134 (RTL of commit `0b439dc`; 52,882 LUTs at `56249ac`, the routed runs) | Each slice takes about 9,050 LUTs against 7,000; the trace takes 28 EBR against 24 because the latency start times are not in the budget | `runs/2026-12-21-full-pnr-3.md` |
 | Four seeds without `--timing-allow-fail`, clock crossings bounded in routed delays | no run of four seeds without the option yet; the crossing check on the routed netlist of seed 2 lists 1,087 crossings and fails 149 (SDRAM FIFO data whose Gray pointers it does not find, the link gearing reset at the IOLOGIC, unbounded dual-clock block RAM reads, and a glitch-prone synchronizer input, now fixed) | each failing kind still to be judged a design fault or a gap of the check | `runs/2026-12-21-signoff-routed.md`, `runs/2026-12-21-full-pnr-3.md` |
-| Netlist smoke run | 23 of 28 checks pass with both links up after the full power-on hold (RTL of `f9d9a4e` with the link reset of `5bf1c45`); the netlist's pins run apart from the RTL's | not traced to its end; the PLL model's lock edge is a suspect | `runs/2026-12-21-link-bringup.md`, `runs/2026-12-20-coverage-netlist.md` |
+| Netlist smoke run | 28 of 28 checks, no pin difference, on the flat netlist of commit `f9d9a4e` once the PLL model's LOCK moved off its output edges; not rerun on a netlist of the final RTL | the run takes about 40 minutes to build and run | `runs/2026-12-21-netlist-lock.md` |
 
 ### Known issues
 
@@ -147,8 +147,7 @@ Figures name the run record they come from, and the record names its commit.
     functions read as uncovered although they run. Ten registers are never accessed by a test of
     the regression.
 18. In the netlist run the monitor and the reference model's slice-port checks read the RTL that
-    runs beside the netlist, so they reach the netlist only through the equality of the pins,
-    which fails (see *Open*).
+    runs beside the netlist, so they reach the netlist only through the equality of the pins.
 19. If a slice's message toward a side is under way at the moment that side's link comes back,
     the merge has dropped its front while the side was down, and the link would send its tail as
     a new message. Found by reading; no test produced it.
