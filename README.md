@@ -16,8 +16,9 @@ listed in `scripts/checks.txt`, six at a time, prints each as it finishes, and e
 `N passed, N failed`. Each check is a make target and leaves its log in `build/checks/`. The
 longest check is `flow-pack`, which synthesizes the whole design and packs it for the device.
 
-The last local run of `.ci/run` on a clean clone of commit `0b439dc`, with an empty HOME,
-ended with `24 passed, 0 failed` in 15 minutes 30 seconds.
+The last local run of `.ci/run` on a clean clone of commit `188c4b8`, with an empty HOME,
+ended with `24 passed, 0 failed` in 18 minutes 10 seconds, with four place-and-route runs
+sharing the machine.
 
 ## Documents
 
