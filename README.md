@@ -103,7 +103,7 @@ Figures name the run record they come from, and the record names its commit.
 | Item | Best figure | Cause | Record |
 |---|---|---|---|
 | Size against the budget | 49,541 LUT4 + 1,847 CCU2C (53,235 LUTs against 51,500), 31,647 flip-flops, 138 EBR against 134 (RTL of commit `0b439dc`; 52,882 LUTs at `56249ac`, the routed runs) | Each slice takes about 9,050 LUTs against 7,000; the trace takes 28 EBR against 24 because the latency start times are not in the budget | `runs/2026-12-21-full-pnr-3.md` |
-| Four seeds without `--timing-allow-fail`, clock crossings bounded in routed delays | no run of four seeds without the option yet; the crossing check on the routed netlist of seed 2 lists 1,087 crossings and fails 149 (SDRAM FIFO data whose Gray pointers it does not find, the link gearing reset at the IOLOGIC, unbounded dual-clock block RAM reads, and a glitch-prone synchronizer input, now fixed) | each failing kind still to be judged a design fault or a gap of the check | `runs/2026-12-21-signoff-routed.md`, `runs/2026-12-21-full-pnr-3.md` |
+| Four seeds without `--timing-allow-fail`, clock crossings bounded in routed delays | seed 3 of the final RTL (commit `0b439dc` onward) routes without the option and meets every clock (core 52.16 MHz, links 152.14 and 151.88, SDRAM 142.03, bridge 141.24, register 61.68); seeds 1, 2 and 4 were still routing when this was written; the crossing check on the routed netlist of seed 2 lists 1,087 crossings and fails 149 (SDRAM FIFO data whose Gray pointers it does not find, the link gearing reset at the IOLOGIC, unbounded dual-clock block RAM reads, and a glitch-prone synchronizer input, now fixed) | each failing kind still to be judged a design fault or a gap of the check | `runs/2026-12-21-signoff-routed.md`, `runs/2026-12-21-full-pnr-3.md` |
 | Netlist smoke run | 28 of 28 checks, no pin difference, on the flat netlist of commit `f9d9a4e` once the PLL model's LOCK moved off its output edges; not rerun on a netlist of the final RTL | the run takes about 40 minutes to build and run | `runs/2026-12-21-netlist-lock.md` |
 
 ### Known issues

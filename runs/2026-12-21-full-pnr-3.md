@@ -158,6 +158,31 @@ DP16KD 138 against 134
 through one temporary file, and three of them failed before placing. Commit `b15ed4c` gives each
 make its own temporary file.
 
+## Four seeds of the final RTL
+
+`make flow-pnr SEED=n` for seeds 1 to 4 side by side on that netlist, as the flow runs it, with
+no `--timing-allow-fail`. Seed 3 routed and meets every clock:
+
+| Clock | Target (MHz) | Seed 3 (MHz) |
+|---|---|---|
+| core | 50 | 52.16 |
+| register | 25 | 61.68 |
+| host link | 120 | 152.14 |
+| partition link | 120 | 151.88 |
+| SDRAM | 125 | 142.03 |
+| bridge | 100 | 141.24 |
+
+```
+Info: Max frequency for clock              '$glbnet$core_clk': 52.16 MHz (PASS at 50.00 MHz)
+Info: Router1 time 2503.50s
+Info: Program finished normally.
+```
+
+Its core clock's critical path is the partition link's core side again: 19.17 ns (3.12 ns logic,
+33 steps) from the link-up flag to the write of the receive buffer. When this record was written, after about 55 minutes, seeds 2, 1 and 4 were still routing with
+40,126, 159,228 and 217,558 arcs left. Their results, and the hold and crossing checks on seed
+3, are not in this record.
+
 ## Not run
 
 Seed 4, a run without `--timing-allow-fail`, the hold check and the routed crossing bounds
