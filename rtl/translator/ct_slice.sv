@@ -1125,18 +1125,26 @@ module ct_slice
   assign event_next_valid = d_event_valid || pending_valid;
   assign event_next       = d_event_valid ? d_event : pending;
 
+  // The records are not reset, so a recall answer may act only on an entry that was live when
+  // the answer entered the engine. An entry made live later writes its record after the answer.
+  logic event_middle_live, event_live;
+
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       event_middle_valid  <= 1'b0;
       event_middle_onehot <= '0;
+      event_middle_live   <= 1'b0;
       event_valid         <= 1'b0;
       event_onehot        <= '0;
+      event_live          <= 1'b0;
     end else begin
       event_middle_valid <= event_next_valid;
       for (int e = 0; e < ENTRIES; e++)
         event_middle_onehot[e] <= event_next_valid && event_next.entry == 6'(e);
+      event_middle_live <= track_live[event_next.entry];
       event_valid  <= event_middle_valid;
       event_onehot <= event_middle_onehot;
+      event_live   <= event_middle_live;
     end
   end
 
@@ -1291,7 +1299,7 @@ module ct_slice
       end
 
       EV_ANSWER: begin
-        if (!(event_now.tag_ok && w.phase == PH_RECALL && old_side != event_now.side)) begin
+        if (!(event_now.tag_ok && event_live && w.phase == PH_RECALL && old_side != event_now.side)) begin
           unmatched_pulse  = 1'b1;
           answer_route_set = event_now.data;
           step.w           = w;
