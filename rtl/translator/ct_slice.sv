@@ -194,6 +194,7 @@ module ct_slice
     logic [2:0]  command;
     logic [4:0]  opcode;
     logic [9:0]  tag;
+    logic [18:0] upper;
     logic [18:0] line;
     logic        data;
     logic [5:0]  entry;
@@ -656,6 +657,7 @@ module ct_slice
       q_op.command = head_command[stream];
       q_op.opcode  = head_opcode[stream];
       q_op.tag     = head_tag[stream];
+      q_op.upper   = head_address[stream][37:19];
       q_op.line    = head_address[stream][18:0];
       q_op.data    = head_data[stream];
     end
@@ -1757,7 +1759,7 @@ module ct_slice
   logic [4:0][5:0] context_request_entry;
   logic [5:0]  context_read_entry;
   logic [28:0] context_read_data;
-  logic [18:0] context_line;
+  logic [18:0] context_upper, context_line;
   logic [9:0]  context_tag;
 
   // write one cycle after stage D
@@ -1785,6 +1787,36 @@ module ct_slice
   );
 
   assign {context_line, context_tag} = context_read_data;
+
+  // Keep address bits 37 to 19 of the host message that each entry answers: its own command, or
+  // the host castout merged into a device entry. A host answer then carries its message's
+  // address whatever the window base is by the time it leaves.
+  logic        upper_write;
+  logic [5:0]  upper_write_entry;
+  logic [18:0] upper_write_data;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset)
+      upper_write <= 1'b0;
+    else
+      upper_write <= d_alloc || (act_merge && d_op.side == SIDE_HOST);
+  end
+
+  always_ff @(posedge clk) begin
+    upper_write_entry <= act_merge ? merge_index : alloc_index;
+    upper_write_data  <= d_op.upper;
+  end
+
+  ct_ram_sdp #(.WIDTH(19), .DEPTH_LOG2(6), .LANES(1), .OUTPUT_REG(0)) upper_store (
+    .clk      (clk),
+    .wr_en    (upper_write),
+    .wr_addr  (upper_write_entry),
+    .wr_lanes (1'b1),
+    .wr_data  (upper_write_data),
+    .rd_en    (|context_request),
+    .rd_addr  (context_read_entry),
+    .rd_data  (context_upper)
+  );
 
   // one reader a cycle: decision report, finish, memory, host, device
   always_comb begin
@@ -2084,6 +2116,7 @@ module ct_slice
     .context_request     (context_request[3]),
     .context_entry       (context_request_entry[3]),
     .context_grant       (context_grant[3]),
+    .context_upper       (context_upper),
     .context_line        (context_line),
     .context_tag         (context_tag),
     .record_request      (record_request[0]),
@@ -2129,6 +2162,7 @@ module ct_slice
     .context_request     (context_request[4]),
     .context_entry       (context_request_entry[4]),
     .context_grant       (context_grant[4]),
+    .context_upper       (context_upper),
     .context_line        (context_line),
     .context_tag         (context_tag),
     .record_request      (record_request[1]),

@@ -29,6 +29,7 @@ module ct_slice_output
   output logic         context_request,
   output logic [5:0]   context_entry,
   input  logic         context_grant,
+  input  logic [18:0]  context_upper,
   input  logic [18:0]  context_line,
   input  logic [9:0]   context_tag,
 
@@ -193,7 +194,8 @@ module ct_slice_output
       field_opcode <= head_kind == KIND_RECALL ? OP_RECALL[1:0] : OP_RSP[1:0];
       field_status <= ST_DONE;
       field_tag    <= head_kind == KIND_RECALL ? {2'b00, slice_id, head_entry} : context_tag;
-      field_upper  <= SIDE == SIDE_HOST ? host_window_base : '0;
+      // an answer carries its message's address, a recall the window base as it is now
+      field_upper  <= SIDE != SIDE_HOST ? '0 : head_kind == KIND_RECALL ? host_window_base : context_upper;
       field_line   <= context_line;
       field_last   <= 1'b1;
       head_data    <= 1'b0;
