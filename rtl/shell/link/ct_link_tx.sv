@@ -319,7 +319,7 @@ module ct_link_tx
   logic [7:0]  next_seq;
   logic [3:0]  data_left;
   logic [8:0]  data_address;
-  logic        replay_pending;
+  logic        replay_pending, replay_cut;
   logic        replayed_valid;
   logic [7:0]  replayed_from;
   logic [11:0] replay_timer;
@@ -448,7 +448,7 @@ module ct_link_tx
 
   // Choose the kind of the next flit in the cycle before the decision, all but header or idle.
   // The mode and a new replay are then a cycle late, which only delays them by one flit.
-  logic choose_break, choose_training, choose_init, choose_data, choose_replay, choose_packet;
+  logic choose_break, choose_training, choose_init, choose_data, choose_cut, choose_replay, choose_packet;
   logic data_due;
 
   always_comb begin
@@ -464,6 +464,7 @@ module ct_link_tx
       choose_training <= 1'b1;
       choose_init     <= 1'b0;
       choose_data     <= 1'b0;
+      choose_cut      <= 1'b0;
       choose_replay   <= 1'b0;
       choose_packet   <= 1'b0;
     end else begin
@@ -471,6 +472,7 @@ module ct_link_tx
       choose_training <= send_mode == MODE_TRAIN;
       choose_init     <= send_mode == MODE_INIT;
       choose_data     <= send_mode == MODE_UP && data_due;
+      choose_cut      <= send_mode == MODE_UP && data_due && replay_cut;
       choose_replay   <= send_mode == MODE_UP && !data_due && replay_pending;
       choose_packet   <= send_mode == MODE_UP && !data_due && !replay_pending;
     end
@@ -490,6 +492,7 @@ module ct_link_tx
       send_slot        <= '0;
       fresh_seq        <= '0;
       replay_pending   <= 1'b0;
+      replay_cut       <= 1'b0;
       replayed_valid   <= 1'b0;
       replayed_from    <= '0;
       replay_timer     <= '0;
@@ -521,7 +524,11 @@ module ct_link_tx
           next_acknowledge <= init_acknowledge;
           init_sent        <= init_acknowledge;
         end else if (choose_data) begin
-          next_kind        <= F_DATA;
+          // A NAK replay cuts the packet being sent. Its remaining data flits go out as idle
+          // flits, the first of which ends an ignoring receiver's wait, and the replay's own
+          // idle flit follows them, where a receiver that took them as data looks for a kind.
+          next_kind        <= choose_cut ? F_IDLE : F_DATA;
+          next_seq         <= base_seq;
           ram_read_address <= data_address;
           data_address     <= data_address + 9'd1;
           data_left        <= data_left - 4'd1;
@@ -532,6 +539,7 @@ module ct_link_tx
           send_seq       <= base_seq;
           send_slot      <= base_slot;
           replay_pending <= 1'b0;
+          replay_cut     <= 1'b0;
         end else if (choose_packet && next_header_go) begin
           next_kind        <= F_HEADER;
           ram_read_address <= next_header_address;
@@ -577,6 +585,7 @@ module ct_link_tx
         if (!ack_valid && fail_count == 4'(REPLAY_FAILS - 1))
           replay_failed <= 1'b1;
         if (nak_replay) begin
+          replay_cut     <= 1'b1;
           replayed_valid <= 1'b1;
           replayed_from  <= nak_ack;
         end else begin
