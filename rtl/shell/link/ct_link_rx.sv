@@ -150,7 +150,11 @@ module ct_link_rx
         ring_room[c] <= committed[c] != full_count[c];
   end
 
-  assign class_has_room = ring_room[header_class];
+  // class 3 has no ring, so its packet is never written
+  logic [3:0] room_by_class;
+
+  assign room_by_class  = {1'b0, ring_room};
+  assign class_has_room = room_by_class[header_class];
 
   // flit end events, two stages so that the CRC compare has its own cycle
   logic         stage1_valid, stage2_valid;
