@@ -549,20 +549,21 @@ The technical note's 320 ps each side, 640 ps in all, is taken instead, because 
 the pins and so covers the edge clock's skew across the bank. The static skews are not in the sum, because training removes them within
 these limits:
 
-================================ ============================== =================== ===========
+================================ ============================== =================== ================
 Static skew                      Limit                          Assumed on the      Margin
                                                                 board and cable
-================================ ============================== =================== ===========
+================================ ============================== =================== ================
 Lane to clock                    none of its own: the search
                                  finds an eye anywhere in the
                                  delay line's range, word
                                  alignment takes whole bits,
                                  and what differs between lanes
                                  counts as lane-to-lane skew
-Lane to lane                     1.5 link cycles each way,      0.2 ns (A)          12.3 ns
-                                 12.5 ns (deskew of 0 to 3
-                                 cycles against lane 0's 2)
-================================ ============================== =================== ===========
+Lane to lane                     4 bit times (8.3 ns) ahead of  0.2 ns (A)          8.1 ns ahead,
+                                 lane 0 and 8 bit times                             16.5 ns behind
+                                 (16.7 ns) behind it (see
+                                 *Training*)
+================================ ============================== =================== ================
 
 Each DELAYF runs in ``USER_DEFINED`` mode from ``DEL_VALUE`` 0, and training moves it over taps
 0 to 127. With taps of 25 ps (A) the line spans 127 x 25 = 3,175 ps. The search sees as unstable

@@ -132,7 +132,7 @@ link's out-of-context runs and its regressions have run on it.
    which limits the four-state run to idle link pins.
 7. Whole-design synthesis takes 12 to 16 minutes, the longest check in CI.
 8. The deskew step covers lanes up to 4 bit times ahead of lane 0 and 8 behind, which the
-   specification now gives as a limit on the board and cable. The test `skew_symmetric`, which
+   specification gives as a limit on the board and cable. The test `skew_symmetric`, which
    puts 6 bit times on either side, stays in the link regression as a listed miss
    (`tests/cases/known-misses.txt`). Skews in fractions of a bit time near the ends of the range
    and skew on the card's transmit lanes are not tested.
