@@ -172,9 +172,9 @@ Write a 1 to a bit of ``RESET`` (0x00004) to reset one domain alone. The others 
 Bit   Domain         What you see
 ===== ============== ==================================================================================
 0     Core           Both links go down and retrain, every command in flight is dropped without an
-                     answer, the ownership SRAM is cleared to I, and the trace and the core counters
-                     clear. Core registers answer status 2 until the reset ends. ``SCRATCH``,
-                     ``HOST_WINDOW_BASE``, memory contents and the link counters' mirrors are kept
+                     answer, the ownership SRAM is cleared to I, and the trace, the core counters
+                     and the link counters clear. Core registers answer status 2 until the reset
+                     ends. ``SCRATCH``, ``HOST_WINDOW_BASE`` and memory contents are kept
 1     Host link      The host link goes down as on a loss (see above) and retrains
 2     Partition link The partition link goes down as on a loss and retrains
 3     SDRAM          The controller finishes every command it accepted, reinitializes the parts and
