@@ -38,8 +38,9 @@ any opcode but RECALL_RSP is answered with PROT_ERROR. A RECALL_RSP whose tag na
 waits for it is dropped without an answer and counted in ``PROTOCOL_ERRORS``.
 
 The card touches the host with RECALL, which carries a recall tag (see the specification,
-*Messages*, *Tags*). The host answers with RECALL_RSP carrying the same tag and the line address,
-from its cache state when the touch arrives:
+*Messages*, *Tags*) and the host line address, with ``HOST_WINDOW_BASE`` in its upper 19 bits as
+the register holds it when the slice sends the recall. The host answers with RECALL_RSP carrying
+the same tag and the line address, from its cache state when the touch arrives:
 
 ========================================== ==============================================
 Host cache state of the line               Answer
@@ -56,7 +57,8 @@ Partition link messages
 The compute partition uses the same packets. It may send RD_OWN, RD_NC and WR_FULL on REQ,
 CO_DIRTY for the writeback of a modified owned line and CO_CLEAN for the release of a clean one
 on WB, and RECALL_RSP on RSP as the answer to a snoop. The card snoops the device with RECALL,
-and the device answers as the host does.
+which carries the device line address in the low 19 bits of the address field, and the device
+answers as the host does.
 
 ========== ===== ============================ =========================================
 Device     Class Card answers                 Status of the answer
@@ -75,9 +77,9 @@ Any other  any   RSP                          PROT_ERROR
 The device-fabric adapter answers every message that the partition may not send (RD_SHARED,
 TOUCH, WR_MASK, an unlisted opcode or an opcode on the wrong class) with RSP and PROT_ERROR,
 with the message's tag and address, and drops the rest of the message. These answers are not
-ordered against the slices' responses, do not reach the trace and are counted in
-``PROTOCOL_ERRORS``. A device command with any of address bits 37 to 19 set is answered with
-ADDR_ERROR.
+ordered against the slices' responses and are counted in ``PROTOCOL_ERRORS``. Neither the
+message nor its answer is traced, so an answer that freezes the trace leaves only the trigger
+entry. A device command with any of address bits 37 to 19 set is answered with ADDR_ERROR.
 
 Agent rules
 -----------
@@ -274,8 +276,9 @@ Address Name                 Type Domain   Contents
                                            once. Reads zero
 0x00005 STATUS               RO   register Bit 0 host link up, 1 partition link up, 2 host
                                            clock present, 3 partition clock present, 4 sweep
-                                           busy, 5 SDRAM initialized, 6 trace frozen, 7 PLL
-                                           locked, 8 core in reset
+                                           busy (also while the slices clear the ownership
+                                           SRAM after a core reset), 5 SDRAM initialized, 6
+                                           trace frozen, 7 PLL locked, 8 core in reset
 0x00008 HOST_WINDOW_BASE     RW   register Host byte address bits 44 to 26 in bits 18 to 0.
                                            Cleared only at power-on, kept through a core reset
 0x00010 TRACE_CONTROL        W    core     Bit 0 arm, bit 1 trigger. Reads zero
@@ -288,7 +291,9 @@ Address Name                 Type Domain   Contents
 0x00021 HOST_CRC_ERRORS      RO   mirror   Flits received with a bad CRC, saturating
 0x00022 HOST_REPLAYS         RO   mirror   Replays started (NAK or timer), saturating
 0x00023 HOST_REPLAY_TIMEOUTS RO   mirror   Replay timer expiries, saturating
-0x00024 HOST_LINK_DOWNS      RO   core     Times the host link went down after being up
+0x00024 HOST_LINK_DOWNS      RO   core     Times the host link went down after being up. The
+                                           loss that a core reset causes is not counted, so
+                                           the count reads 0 after it
 0x00025 HOST_LOST_LINES      RO   core     HE lines converted to I by a host link loss
 0x00030 PART_LINK_STATUS     RO   mirror   As HOST_LINK_STATUS, for the partition link
 0x00031 PART_CRC_ERRORS      RO   mirror   As HOST_CRC_ERRORS
@@ -297,7 +302,10 @@ Address Name                 Type Domain   Contents
 0x00034 PART_LINK_DOWNS      RO   core     As HOST_LINK_DOWNS
 0x00035 PART_LOST_LINES      RO   core     DO lines converted to I by a partition link loss
 0x00040 SDRAM_STATUS         RO   mirror   Bit 0 initialized, bit 1 refresh late (kept until
-                                           the SDRAM domain resets)
+                                           the SDRAM domain resets). Bit 1 is set after the
+                                           reset button or a loss of PLL lock, because the
+                                           parts are not refreshed while power-on reset holds
+                                           the SDRAM domain
 0x00041 SDRAM_READS          RO   mirror   Line reads done on the SDRAM, wrapping, cleared
                                            when the SDRAM domain resets
 0x00042 SDRAM_WRITES         RO   mirror   Line writes done on the SDRAM, as SDRAM_READS
@@ -330,11 +338,14 @@ Trace
 
 The trace buffer holds 4,096 entries of 72 bits in buffer order. A write of TRACE_CONTROL bit 0
 arms it, which clears the trace and the histograms. The clear takes 1,024 core cycles, after
-which capture starts and the time field counts from 0. The trace freezes on the first trigger:
-a host link loss, a partition link loss, a protocol error or a write of TRACE_CONTROL bit 1. The
-events already waiting are written, then the trigger entry, and then the trace is frozen. Once
-TRACE_STATUS bit 2 (wrapped) is set, the oldest entry is at the next write index. An event that
-could not be written is lost and sets TRACE_STATUS bit 3. A core reset clears the trace.
+which capture starts and the time field counts from 0. Every trigger during the clear is
+ignored, a write of TRACE_CONTROL bit 1 included. The trace freezes on the first trigger: a host
+link loss, a partition link loss, a protocol error or a write of TRACE_CONTROL bit 1. Every
+event that ``PROTOCOL_ERRORS`` counts is a protocol error trigger (cause 3), the adapter's
+answers and dropped recall answers included. The events already waiting are written, then the
+trigger entry, and then the trace is frozen. Once TRACE_STATUS bit 2 (wrapped) is set, the
+oldest entry is at the next write index. An event that could not be written is lost and sets
+TRACE_STATUS bit 3. A core reset clears the trace.
 
 ======= ======== =====================================================================
 Bits    Field    Meaning

@@ -128,7 +128,7 @@ Address hash
 ~~~~~~~~~~~~
 
 The slice number is the XOR of the nine 2-bit fields ``L[17:16]``, ``L[15:14]`` ... ``L[1:0]``,
-with ``L[18]`` added into bit 0. The index within the slice is ``L[18:2]``. Because ``L[1:0]``
+with ``L[18]`` XORed into bit 0. The index within the slice is ``L[18:2]``. Because ``L[1:0]``
 follows from the slice number and the index, the mapping is a bijection. The ownership block is
 ``index[16:13]`` and the address within the block is ``index[12:0]``.
 
@@ -905,7 +905,9 @@ Bits    Field  Header and idle flits
 ======= ====== =========================================================================
 127:126 kind   00 idle, 01 header
 125     nak    Set while the receiver asks for a replay from ``ack + 1``
-124:123 class  0 REQ, 1 WB, 2 RSP (header only). A header of class 3 is dropped
+124:123 class  0 REQ, 1 WB, 2 RSP (header only). A header of class 3 is never accepted
+               or acknowledged, so the sender's repeats of it count as failed replays and
+               take the link down after eight, as for a packet whose ring is full
 122:118 opcode See *Opcodes* (header only)
 117:116 status See *Status* (header only)
 115:106 tag    Agent tag or recall tag (header only)
@@ -957,13 +959,15 @@ A replayed header therefore carries the current ``ack``, credits and ``nak`` und
 Replay and credits
 ~~~~~~~~~~~~~~~~~~
 
-Packets carry an 8-bit sequence number, starting at 0 after INIT. The sender keeps every packet
-in its replay buffer until it is acknowledged, and sends a new packet only while it has a credit
-of the packet's class from the partner and a free slot in the replay buffer. The receiver accepts
-a packet whose CRC is good and whose sequence number is the next one expected. On a bad CRC or a
-sequence gap it drops the packet, sets ``nak`` on its outgoing flits until a packet with the
-expected number arrives, and drops every packet up to then. An idle flit whose ``seq`` is ahead
-of the expected number also reveals a gap. A flit with a bad CRC changes nothing else.
+Packets carry an 8-bit sequence number, starting at 0 after INIT. Until the first packet is
+accepted, ``ack`` carries 255, the number before sequence 0, and the acknowledge rule below
+counts from it. The sender keeps every packet in its replay buffer until it is acknowledged, and
+sends a new packet only while it has a credit of the packet's class from the partner and a free
+slot in the replay buffer. The receiver accepts a packet whose CRC is good and whose sequence
+number is the next one expected. On a bad CRC or a sequence gap it drops the packet, sets ``nak``
+on its outgoing flits until a packet with the expected number arrives, and drops every packet up
+to then. An idle flit whose ``seq`` is ahead of the expected number also reveals a gap. A flit
+with a bad CRC changes nothing else.
 
 After it sets ``nak`` on a bad CRC or on a packet with a sequence gap, the receiver also ignores
 every flit until it has seen an idle flit with a good CRC, because a corrupted header leaves the
@@ -1064,7 +1068,8 @@ or DO line it converts as lost. Then
   no longer waits on S and continues as though S had answered GONE,
 * every entry of a command from S, and every castout from S merged into another entry, is marked
   lost. A lost entry finishes its outstanding recall and memory operations, writes any returned
-  dirty data to memory, and retires without a response. A lost entry or castout never sends a
+  dirty data to memory, and retires without a response. A read that it has not yet issued is
+  skipped, so no SDRAM read follows for it. A lost entry or castout never sends a
   response to S and stores S's states as I, also after S has retrained,
 * every waiting command from S retires without a response when it is passed the line, and every
   message from S still in the receive buffer is dropped,

@@ -78,6 +78,10 @@ Register                     Expected after bring-up      If not
 ``SDRAM_STATUS`` (0x40)      Bit 0 set, bit 1 clear       Bit 1 means a refresh came late
 ============================ ============================ =============================================
 
+After a press of the reset button or a loss of PLL lock, ``SDRAM_STATUS`` bit 1 is set,
+because the parts are not refreshed while power-on reset holds the SDRAM domain. A commanded
+SDRAM reset (``RESET`` bit 3) clears it.
+
 A link that stays in state 0 has no forwarded clock. One that stops in states 1 to 3 cannot
 centre, align or deskew its lanes, which points at the cable or at lane skew beyond the range of
 the specification's *Receive clocking and centring*. One that stays in state 5 or 6 is trained
@@ -126,9 +130,9 @@ To take a trace:
 2. Write 1 to ``TRACE_CONTROL`` bit 0 (arm). The trace and the histograms clear in 1,024 core
    cycles (20.5 us) and then start capturing, with the time field counting from 0.
 3. Run the traffic you want to see.
-4. The trace freezes by itself on a link loss or a protocol error, or when you write 1 to
-   ``TRACE_CONTROL`` bit 1 (trigger). ``TRACE_STATUS`` bit 1 tells you that it has frozen, and
-   bits 7 to 4 why.
+4. The trace freezes by itself on a link loss or on any event that ``PROTOCOL_ERRORS`` counts,
+   or when you write 1 to ``TRACE_CONTROL`` bit 1 (trigger). ``TRACE_STATUS`` bit 1 tells you
+   that it has frozen, and bits 7 to 4 why.
 5. Read the trace with TRACE requests (12,288 words) and the histograms with HIST requests
    (2,052 words). Reads while the trace is not frozen answer status 4.
 
@@ -156,7 +160,8 @@ When a link goes down you see:
   side completes normally.
 * Commands of the lost side are finished inside the card without a response.
 * ``STATUS`` bit 4 (sweep busy) is set while the slices convert the lost side's states in the
-  ownership SRAM to I, about 170 us.
+  ownership SRAM to I, about 170 us. It is also set while they clear the SRAM after a core
+  reset.
 
 The link retrains as soon as the partner sends training again with its clock running, and comes
 back up once the sweep has finished. After every link initialization the partner owns nothing
