@@ -19,7 +19,8 @@ module ct_slice_ownership
   input  logic [3:0]  read_block,
   output logic [1:0]  read_state,
 
-  // stage D retire write
+  // stage D retire write, and whether stage D holds a command, which takes the write slot
+  input  logic        stage_d_valid,
   input  logic        write_en,
   input  logic [16:0] write_index,
   input  logic [1:0]  write_state,
@@ -109,10 +110,11 @@ module ct_slice_ownership
       sweep_blocks[block] = head_valid && head_keep[block] && lost_state(sweeping, head_data[block]);
   end
 
-  // Write in a slot with no retire write, and not while a command that read the word is still
-  // before stage D: its decision then claims the word, which drops the sweep write, so a lost
-  // line is counted once.
-  assign sweep_write = head_valid && !write_en && !clearing
+  // Write in a slot where stage D holds nothing, and not while a command that read the word is
+  // still before stage D: its decision then claims the word, which drops the sweep write, so a
+  // lost line is counted once. The slot is taken from stage D's valid rather than from its write
+  // enable, so the late decision reaches the blocks' write enables alone.
+  assign sweep_write = head_valid && !stage_d_valid && !clearing
                      && !(read_en && read_address == head_address)
                      && !(flight_en[0] && flight_address[0] == head_address)
                      && !(flight_en[1] && flight_address[1] == head_address);
@@ -201,20 +203,23 @@ module ct_slice_ownership
   end
 
   // port use
+  logic [15:0] slot_block;
+
   assign block_read         = read_en || sweep_read;
   assign block_read_address = read_en ? read_address : sweep_address[12:0];
+  assign slot_block         = 16'(1) << write_index[16:13];
 
   always_comb begin
+    for (int block = 0; block < 16; block++)
+      block_write[block] = clearing || (write_en && slot_block[block])
+                        || (sweep_write && sweep_blocks[block]);
     if (clearing) begin
-      block_write      = '1;
       write_address    = clear_address[12:0];
       block_write_data = '0;
-    end else if (write_en) begin
-      block_write      = retire_block;
+    end else if (stage_d_valid) begin
       write_address    = write_index[12:0];
       block_write_data = {16{write_state}};
     end else begin
-      block_write      = sweep_write ? sweep_blocks : '0;
       write_address    = head_address;
       block_write_data = '0;
     end
