@@ -103,6 +103,15 @@ module ct_link_partner #(
   int          corrupt_received_header = 0;
   int          corrupt_received_data = 0;
   int          corrupt_received_idle = 0;
+  // the next header from the card is read as an idle flit with a bad CRC, as when its kind bits
+  // are hit, so the error is found at the header and not at the end of its packet
+  int          miss_received_header = 0;
+  // Flit times after an error before the nak shows on outgoing flits, as in a receiver with a
+  // longer check. With nak_on_idle, the first flit that carries a new nak is an idle flit.
+  int          nak_delay_flits = 0;
+  bit          nak_on_idle = 0;
+  // log of the card's flits at the pins (wire_log), for timing tests
+  bit          log_wire = 0;
   // INIT flits are spoiled until this many that carry the had bit have been spoiled, since a
   // side goes up on its count of those
   int          corrupt_next_init = 0;
@@ -124,6 +133,14 @@ module ct_link_partner #(
   int          searches = 0;
   int          breaks_seen = 0;
   string       last_restart = "";
+
+  // times at the pins: the end of the first flit that carried each new nak, and the end of each
+  // packet spoiled by corrupt_next_header
+  int          nak_flits = 0;
+  real         nak_flit_end_ps = 0.0;
+  int          nak_flit_kind = 0;
+  int          corrupted_units = 0;
+  real         corrupted_unit_end_ps = 0.0;
 
   // transmit queues of new packets per class: header then body flits, and the packet order
   logic [127:0] tx_queue [int][$];
@@ -159,6 +176,9 @@ module ct_link_partner #(
   int           last_accepted = 255;
   bit           nak = 0;
   bit           resync = 0;
+  int           nak_hidden = 0;
+  bit           nak_unsent = 0;
+  int           corrupted_flits_left = 0;
   int           returned_to_card [3] = '{0, 0, 0};
   int           pending_free [3] = '{0, 0, 0};
   logic [127:0] rx_packets [$];
@@ -274,6 +294,11 @@ module ct_link_partner #(
     last_accepted = 255;
     nak = 0;
     resync = 0;
+    nak_hidden = 0;
+    nak_unsent = 0;
+    corrupted_flits_left = 0;
+    wire_expected = -1;
+    wire_packet.delete();
     rx_packets.delete();
     rx_packet_lengths.delete();
     for (int c = 0; c < 3; c++) begin
@@ -290,7 +315,7 @@ module ct_link_partner #(
   function automatic logic [127:0] link_fields(input logic [127:0] flit);
     logic [127:0] f;
     f = flit;
-    f[125] = nak;
+    f[125] = nak && nak_hidden == 0;
     f[59:52] = 8'(last_accepted);
     f[51:46] = 6'(returned_to_card[0]);
     f[45:40] = 6'(returned_to_card[1]);
@@ -372,6 +397,13 @@ module ct_link_partner #(
     if (sending.size() != 0) begin
       flit = sending.pop_front();
       kind = 4;
+      return;
+    end
+
+    // send a new nak first on an idle flit
+    if (nak_on_idle && nak && nak_hidden == 0 && nak_unsent) begin
+      flit = idle_flit();
+      kind = 0;
       return;
     end
 
@@ -496,8 +528,11 @@ module ct_link_partner #(
 
   task automatic flag_error(input string what);
     crc_errors++;
-    if (!nak)
+    if (!nak) begin
       naks_sent++;
+      nak_hidden = nak_delay_flits;
+      nak_unsent = 1;
+    end
     nak = 1;
     resync = 1;
     rx_body_expected = -1;
@@ -518,6 +553,9 @@ module ct_link_partner #(
     end else if (f[127:126] == 2'b01 && corrupt_received_header > 0) begin
       f[110] = ~f[110];
       corrupt_received_header--;
+    end else if (f[127:126] == 2'b01 && miss_received_header > 0) begin
+      f[126] = 1'b0;
+      miss_received_header--;
     end else if (f[127:126] == 2'b00 && corrupt_received_idle > 0) begin
       f[50] = ~f[50];
       corrupt_received_idle--;
@@ -643,6 +681,7 @@ module ct_link_partner #(
       return;
     end
     nak = 0;
+    nak_unsent = 0;
     last_accepted = seq;
     expected_seq = (seq + 1) % 256;
     cls = int'(rx_header[124:123]);
@@ -652,6 +691,135 @@ module ct_link_partner #(
     rx_packet_lengths.push_back(rx_body_count);
     packets_received++;
   endtask
+
+  // ---------------------------------------------------------------- card's flits at the pins
+  // While log_wire is set, a decoder apart from the receiver follows the card's packets at the
+  // pins, so that it keeps the packet boundaries while the receiver ignores flits. A good idle
+  // flit inside a packet ends the packet, as it ends a receiver's ignoring, because a side may
+  // cut a packet short for its replay. The decoder finds its step at the first good idle flit.
+  localparam int WIRE_IDLE = 0, WIRE_BAD = 1, WIRE_HEADER = 2, WIRE_DATA = 3;
+
+  typedef struct {
+    real start_ps;
+    int  role;
+    int  position;
+    int  length;
+    bit  nak;
+    int  seq;
+    bit  good;
+  } wire_flit_t;
+
+  wire_flit_t   wire_log [$];
+  wire_flit_t   wire_packet [$];
+  logic [127:0] wire_header;
+  logic [127:0] wire_body [10];
+  int           wire_expected = -1;
+  int           wire_count = 0;
+
+  // close the packet being decoded, whole or cut short, and log its flits
+  task automatic wire_close();
+    bit good;
+    good = wire_count == wire_expected && packet_crc(wire_header, wire_body, wire_count) == wire_header[31:0];
+    wire_packet[0].good = good;
+    foreach (wire_packet[i]) begin
+      wire_packet[i].length = wire_count + 1;
+      wire_log.push_back(wire_packet[i]);
+    end
+    wire_packet.delete();
+    wire_expected = -1;
+  endtask
+
+  task automatic wire_decode(input logic [127:0] flit, input real start_ps);
+    wire_flit_t entry;
+    bit idle_good;
+    idle_good = flit[127:126] == 2'b00 && crc_bits(32'hFFFFFFFF, flit, 96) == flit[31:0];
+    entry.start_ps = start_ps;
+    entry.nak = flit[125];
+    entry.seq = int'(flit[67:60]);
+    entry.position = 0;
+    entry.length = 1;
+    entry.good = 0;
+    if (wire_expected > 0) begin
+      if (!idle_good) begin
+        entry.role = WIRE_DATA;
+        wire_count++;
+        entry.position = wire_count;
+        wire_body[wire_count - 1] = flit;
+        wire_packet.push_back(entry);
+        if (wire_count == wire_expected)
+          wire_close();
+        return;
+      end
+      wire_close();
+    end
+    case (flit[127:126])
+      2'b00: begin
+        entry.role = idle_good ? WIRE_IDLE : WIRE_BAD;
+        entry.good = idle_good;
+        wire_log.push_back(entry);
+      end
+      2'b01: begin
+        entry.role = WIRE_HEADER;
+        wire_header = flit;
+        wire_expected = body_length(flit);
+        wire_count = 0;
+        wire_packet.delete();
+        wire_packet.push_back(entry);
+        if (wire_expected == 0)
+          wire_close();
+      end
+      default: begin
+        entry.role = WIRE_BAD;
+        wire_expected = -1;
+        wire_packet.delete();
+        wire_log.push_back(entry);
+      end
+    endcase
+  endtask
+
+  // start of the first good idle flit after a time that carries a sequence number
+  function automatic bit wire_find_idle(input real after_ps, input int seq, output real start_ps);
+    foreach (wire_log[i])
+      if (wire_log[i].start_ps > after_ps && wire_log[i].role == WIRE_IDLE && (seq < 0 || wire_log[i].seq == seq)) begin
+        start_ps = wire_log[i].start_ps;
+        return 1'b1;
+      end
+    return 1'b0;
+  endfunction
+
+  // start of the first good header or idle flit after a time that carries nak
+  function automatic bit wire_find_nak(input real after_ps, output real start_ps, output int role);
+    foreach (wire_log[i])
+      if (wire_log[i].start_ps > after_ps && wire_log[i].good && wire_log[i].nak
+          && (wire_log[i].role == WIRE_IDLE || wire_log[i].role == WIRE_HEADER)) begin
+        start_ps = wire_log[i].start_ps;
+        role = wire_log[i].role;
+        return 1'b1;
+      end
+    return 1'b0;
+  endfunction
+
+  // the nak of the card's last good header or idle flit
+  function automatic bit wire_last_nak();
+    for (int i = wire_log.size() - 1; i >= 0; i--)
+      if (wire_log[i].good && (wire_log[i].role == WIRE_IDLE || wire_log[i].role == WIRE_HEADER))
+        return wire_log[i].nak;
+    return 1'b0;
+  endfunction
+
+  // The card's flit on the pins at a time: 0 in its own packet, 1 for the header of a packet
+  // without data and 2 + position for a flit of a longer packet. -1 while not yet decoded.
+  function automatic int wire_slot_at(input real at_ps);
+    for (int i = wire_log.size() - 1; i > 0; i--)
+      if (wire_log[i].start_ps > at_ps && wire_log[i - 1].start_ps <= at_ps) begin
+        wire_flit_t entry;
+        entry = wire_log[i - 1];
+        if (entry.role == WIRE_HEADER || entry.role == WIRE_DATA)
+          return entry.length == 1 ? 1 : 2 + entry.position;
+        return 0;
+      end
+    return -1;
+  endfunction
 
   // ---------------------------------------------------------------- transmit wire
   // The clock is edge-aligned: data and clock change together, one bit each half period.
@@ -680,6 +848,7 @@ module ct_link_partner #(
       if (kind == 1 && corrupt_next_header > 0) begin
         flit[100] = ~flit[100];
         corrupt_next_header--;
+        corrupted_flits_left = sending.size() + 1;
       end else if (kind == 4 && corrupt_next_data > 0) begin
         flit[7] = ~flit[7];
         corrupt_next_data--;
@@ -711,6 +880,23 @@ module ct_link_partner #(
 
       if (flit_stopped)
         stop_flits--;
+
+      // note when a new nak and a spoiled packet have left, at the end of their last bit
+      if (state == UP && (kind == 0 || kind == 1) && flit[125] && nak_unsent) begin
+        nak_unsent = 0;
+        nak_flits++;
+        nak_flit_end_ps = now_ps + PERIOD_PS / 2.0;
+        nak_flit_kind = kind;
+      end
+      if (corrupted_flits_left > 0) begin
+        corrupted_flits_left--;
+        if (corrupted_flits_left == 0) begin
+          corrupted_units++;
+          corrupted_unit_end_ps = now_ps + PERIOD_PS / 2.0;
+        end
+      end
+      if (nak_hidden > 0 && nak)
+        nak_hidden--;
 
       // free receive credits the testbench released
       if (credit_hold == 0)
@@ -783,6 +969,7 @@ module ct_link_partner #(
   logic [31:0] lane_history [8];
   int          training_bit [8] = '{-100, -100, -100, -100, -100, -100, -100, -100};
   real last_rx_edge_ps = 0.0;
+  real sample_edge_ps [64];
   bit  rx_clock_seen = 0;
   bit  rx_clock_lost = 0;
   int  zero_run [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
@@ -835,6 +1022,7 @@ module ct_link_partner #(
     bit all_training;
     watch_break(bits);
     bit_count++;
+    sample_edge_ps[bit_count % 64] = last_rx_edge_ps;
     all_training = 1;
     for (int lane = 0; lane < 8; lane++) begin
       lane_shift[lane] = {lane_shift[lane][14:0], bits[lane]};
@@ -896,6 +1084,7 @@ module ct_link_partner #(
     // assemble a flit at each flit boundary
     if (bit_count % 16 == flit_phase) begin
       logic [127:0] flit;
+      int earliest;
       for (int lane = 0; lane < 8; lane++) begin
         logic [15:0] bits16;
         bits16 = 16'(lane_history[lane] >> lane_delay[lane]);
@@ -905,6 +1094,18 @@ module ct_link_partner #(
           nibble_bit = 3 - b % 4;
           flit[127 - 32*word - 31 + 4*lane + nibble_bit] = bits16[15 - b];
         end
+      end
+
+      // the flit started at the edge of its first bit on the earliest lane
+      earliest = 0;
+      for (int lane = 0; lane < 8; lane++)
+        if (lane_delay[lane] > earliest)
+          earliest = lane_delay[lane];
+      if (log_wire && had_init() && flit != TRAINING)
+        wire_decode(flit, sample_edge_ps[(bit_count - 15 - earliest + 640) % 64]);
+      else if (wire_expected >= 0) begin
+        wire_expected = -1;
+        wire_packet.delete();
       end
       receive_flit(flit);
     end
