@@ -171,6 +171,7 @@ module tb_top #(
   `include "ct_top_rate.svh"
   `include "ct_top_hazards.svh"
   `include "ct_top_link.svh"
+  `include "ct_top_replay.svh"
 
   // ------------------------------------------------------------ test sequence
   longint timeout_us = 20_000;
@@ -213,7 +214,8 @@ module tb_top #(
     void'($value$plusargs("timeout_us=%d", timeout_us));
     note($sformatf("test %s", test_name));
     monitor_start();
-    if (!test_exists(test_name) && !hazard_test_exists(test_name) && !link_test_exists(test_name)) begin
+    if (!test_exists(test_name) && !hazard_test_exists(test_name) && !link_test_exists(test_name)
+        && !replay_test_exists(test_name)) begin
       check(0, $sformatf("test %s exists", test_name));
       $display("%0d passed, %0d failed", checks_passed, checks_failed);
       $finish;
