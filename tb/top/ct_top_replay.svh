@@ -78,7 +78,7 @@ task automatic replay_record(input int side, input int figure, input real flits,
   end
   if (flits > REPLAY_CARD_LIMIT && replay_notes[side][figure] < 12) begin
     replay_notes[side][figure]++;
-    note($sformatf("nak_replay_time: %s link: %s after %0.1f flit times, the card sending %s at the start",
+    note($sformatf({test_name, ": %s link: %s after %0.1f flit times, the card sending %s at the start"},
                    link_side_name(side), what, flits, slot >= 0 ? REPLAY_SLOT_NAME[slot] : "an unknown flit"));
   end
 endtask
@@ -115,14 +115,14 @@ task automatic replay_nak_trial(input int side);
   `CT_REPLAY_WAIT(`CT_SIDE(side, link.wire_find_idle(end_ps, expected, start_ps)), 20, reached)
   if (!reached) begin
     replay_unanswered[side][0]++;
-    note($sformatf("nak_replay_time: %s link: no replay idle flit with seq %0d after the nak",
+    note($sformatf({test_name, ": %s link: no replay idle flit with seq %0d after the nak"},
                    link_side_name(side), expected));
   end else begin
     slot = `CT_SIDE(side, link.wire_slot_at(end_ps));
     if (`CT_SIDE(side, link.wire_find_idle(end_ps, -1, first_ps)) && first_ps < start_ps) begin
       replay_other_idle[side]++;
       if (replay_other_idle[side] <= 12)
-        note($sformatf("nak_replay_time: %s link: a good idle flit with another seq %0.2f flit times after the nak, the replay idle flit after %0.2f",
+        note($sformatf({test_name, ": %s link: a good idle flit with another seq %0.2f flit times after the nak, the replay idle flit after %0.2f"},
                        link_side_name(side), (first_ps - end_ps) / REPLAY_FLIT_PS,
                        (start_ps - end_ps) / REPLAY_FLIT_PS));
     end
@@ -172,7 +172,7 @@ task automatic replay_card_nak_trial(input int side);
   `CT_REPLAY_WAIT(`CT_SIDE(side, link.wire_find_nak(end_ps, start_ps, role)), 20, reached)
   if (!reached) begin
     replay_unanswered[side][1]++;
-    note($sformatf("nak_replay_time: %s link: no nak from the card after the spoiled packet",
+    note($sformatf({test_name, ": %s link: no nak from the card after the spoiled packet"},
                    link_side_name(side)));
   end else begin
     slot = `CT_SIDE(side, link.wire_slot_at(end_ps));
@@ -216,29 +216,29 @@ task automatic replay_report(input int side, input int figure, input int least);
   mean = count == 0 ? 0.0 : sum / count;
   if (count == 0)
     low = 0.0;
-  note($sformatf("nak_replay_time: %s link, %s: %0d measured, min %0.2f, mean %0.2f, max %0.2f flit times",
+  note($sformatf({test_name, ": %s link, %s: %0d measured, min %0.2f, mean %0.2f, max %0.2f flit times"},
                  link_side_name(side), what, count, low, mean, high));
   slots = "";
   for (int slot = 0; slot < REPLAY_SLOTS; slot++)
     slots = {slots, $sformatf("%s%s %0d (max %0.2f)", slot == 0 ? "" : ", ", REPLAY_SLOT_NAME[slot],
                               replay_slot_counts[side][figure][slot], replay_slot_worst[side][figure][slot])};
-  note($sformatf("nak_replay_time: %s link, %s, by the card's flit at the start: %s",
+  note($sformatf({test_name, ": %s link, %s, by the card's flit at the start: %s"},
                  link_side_name(side), what, slots));
 
   check(count >= least && replay_unanswered[side][figure] == 0 && replay_unrestored[side][figure] == 0,
-        $sformatf("nak_replay_time: %s link: %s measured %0d times (at least %0d), %0d not answered, %0d without recovery",
+        $sformatf({test_name, ": %s link: %s measured %0d times (at least %0d), %0d not answered, %0d without recovery"},
                   link_side_name(side), what, count, least, replay_unanswered[side][figure],
                   replay_unrestored[side][figure]));
   check(replay_covered(side, figure),
-        $sformatf("nak_replay_time: %s link: %s measured from every flit of the card's 9-flit packets",
+        $sformatf({test_name, ": %s link: %s measured from every flit of the card's 9-flit packets"},
                   link_side_name(side), what));
   check(count > 0 && high <= REPLAY_CARD_LIMIT,
-        $sformatf("nak_replay_time: %s link: %s within %0.0f flit times every time (max %0.2f)",
+        $sformatf({test_name, ": %s link: %s within %0.0f flit times every time (max %0.2f)"},
                   link_side_name(side), what, REPLAY_CARD_LIMIT, high));
 endtask
 
-// Measure both figures on one link under a stream of the card's answers
-task automatic replay_link(input int side, input int least);
+// Measure one figure on one link under a stream of the card's answers
+task automatic replay_link(input int side, input int figure, input int least);
   int  limit, trainings, events;
   int  seen [int];
   limit = 3 * least;
@@ -258,7 +258,7 @@ task automatic replay_link(input int side, input int least);
     end
   end
 
-  note($sformatf("nak_replay_time: %s link: stream of RSP_DATA, the partner's decoder follows the card's flits",
+  note($sformatf({test_name, ": %s link: stream of RSP_DATA, the partner's decoder follows the card's flits"},
                  link_side_name(side)));
   `CT_SIDE_SET(side, max_outstanding, 32)
   `CT_SIDE_SET(side, link.log_wire, 1)
@@ -269,12 +269,15 @@ task automatic replay_link(input int side, input int least);
   join_none
   #(10 * US);
 
-  note($sformatf("nak_replay_time: %s link: the partner misses the card's headers", link_side_name(side)));
-  for (int trial = 0; trial < limit && (trial < least || !replay_covered(side, 0)); trial++)
-    replay_nak_trial(side);
-  note($sformatf("nak_replay_time: %s link: the partner spoils its own headers", link_side_name(side)));
-  for (int trial = 0; trial < limit && (trial < least || !replay_covered(side, 1)); trial++)
-    replay_card_nak_trial(side);
+  if (figure == 0) begin
+    note($sformatf({test_name, ": %s link: the partner misses the card's headers"}, link_side_name(side)));
+    for (int trial = 0; trial < limit && (trial < least || !replay_covered(side, 0)); trial++)
+      replay_nak_trial(side);
+  end else begin
+    note($sformatf({test_name, ": %s link: the partner spoils its own headers"}, link_side_name(side)));
+    for (int trial = 0; trial < limit && (trial < least || !replay_covered(side, 1)); trial++)
+      replay_card_nak_trial(side);
+  end
 
   replay_streaming = 1'b0;
   `CT_SIDE_SET(side, link.nak_delay_flits, 0)
@@ -283,31 +286,32 @@ task automatic replay_link(input int side, input int least);
   `CT_SIDE_SET(side, link.log_wire, 0)
   `CT_SIDE_DO(side, link.wire_log.delete())
 
-  note($sformatf("nak_replay_time: %s link: %0d replays began after another good idle flit of the card",
-                 link_side_name(side), replay_other_idle[side]));
-  replay_report(side, 0, least);
-  replay_report(side, 1, least);
+  if (figure == 0)
+    note($sformatf({test_name, ": %s link: %0d replays began after another good idle flit of the card"},
+                   link_side_name(side), replay_other_idle[side]));
+  replay_report(side, figure, least);
   check(`CT_SIDE(side, link.trainings) == trainings && stat_link_events == events,
-        $sformatf("nak_replay_time: %s link stays up (%0d partner trainings, %0d link changes)",
+        $sformatf({test_name, ": %s link stays up (%0d partner trainings, %0d link changes)"},
                   link_side_name(side), `CT_SIDE(side, link.trainings) - trainings, stat_link_events - events));
 endtask
 
-task automatic test_nak_replay_time();
+// figure 0 for nak_replay_time, 1 for nak_send_time
+task automatic test_nak_time(input int figure);
   int least;
   least = 72;
   void'($value$plusargs("naks=%d", least));
-  replay_link(HOST, least);
-  replay_link(DEVICE, least);
+  replay_link(HOST, figure, least);
+  replay_link(DEVICE, figure, least);
 endtask
 
 function automatic bit replay_test_exists(input string name);
-  return name == "nak_replay_time";
+  return name == "nak_replay_time" || name == "nak_send_time";
 endfunction
 
 initial begin
   wait (card_ready);
-  if (test_name == "nak_replay_time") begin
-    test_nak_replay_time();
+  if (replay_test_exists(test_name)) begin
+    test_nak_time(test_name == "nak_send_time");
     test_done = 1'b1;
   end
 end

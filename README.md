@@ -175,9 +175,12 @@ link's out-of-context runs and its regressions have run on it.
     device back end has run only against the simulation, not against a bridge chip.
 24. The `+seed=1` argument on the `smoke` line of `tests/cases/top-regress.txt` is read by no
     test. Simulator seeds of the top level come from `make top-seeds` (`+verilator+seed+N`).
-25. The card starts a NAK replay up to 13.75 flit times after the end of the partner's idle flit
-    that carries the nak, and sends its own nak up to 12.75 flit times after the end of a
-    corrupted unit, against the 11 flit times of the specification's *Link error limit*. The
-    worst cases are those in which the card has just started a 9-flit packet, which goes out
-    whole first. The top-level test `nak_replay_time` measures both at the pins and stays in the
-    regression as a listed miss (`runs/2026-12-22-nak-replay-time.md`).
+25. The card sends its own nak up to 12.75 flit times after the end of a corrupted unit, against
+    the 11 flit times of the specification's *Link error limit*. A nak rides only on a header or
+    idle flit, so it waits for the rest of the packet being sent (up to 8 data flits) on top of
+    the receive and transmit pipelines (4.6 to 4.75 flit times). Cutting that packet would not
+    help, because a partner that takes the packet's header reads the flits after it as data
+    until the packet's length has passed. With 12.75 in place of 11 the longest run after one
+    error is 49.75 flit times, against the error limit of 1,024. The top-level test
+    `nak_send_time` measures it at the pins and stays in the regression as a listed miss
+    (`runs/2026-12-22-nak-replay-time.md`).
