@@ -179,7 +179,8 @@ two requests can meet on one line or resource, or says that the order is free.
    * - A HOST_WINDOW_BASE write against host commands in flight
      - A command is checked against the base when it reaches its slice. The new base reaches
        the slices within two core cycles of the write's register edge. Which base a command in
-       flight at that moment meets is free.
+       flight at that moment meets is free. Its answer carries the command's own address
+       field, whichever base it met.
    * - Arm and trigger written together to TRACE_CONTROL
      - The arm wins, and the trigger is ignored.
    * - Two trigger causes in one cycle

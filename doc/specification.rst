@@ -985,6 +985,13 @@ timer). A replay that is itself lost is repeated by the replay timer. Each NAK r
 timer expiry without progress since the previous replay counts as a failed replay. Eight in a
 row take the link down, and the count clears whenever ``ack`` advances.
 
+A NAK replay that starts while the card is sending a packet cuts that packet. The card sends an
+idle flit in place of each of its remaining data flits and then the replay's own idle flit. A
+receiver that ignores flits after a bad unit ends its wait at the first of these idle flits. A
+receiver that took the packet's header counts them as its data, finds the CRC bad, and ignores
+flits until the replay's idle flit, which comes where it next looks for a flit kind. A replay on
+the timer waits for the end of the packet.
+
 Credits are counted in packets of any length. The card's receive buffer is one block of 512 flits
 with a ring per class, and the card advertises each ring's slot count as the class's credit
 limit.
