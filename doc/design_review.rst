@@ -701,3 +701,63 @@ data sheets of the parts that the specification names.
        ahead on the same bin passes its count on.
      - ``make trace-ooc``; ``make translator-smoke`` test ``trace_test`` (one bin updated on
        consecutive cycles); top-level test ``r5_histograms``
+   * - C6
+     - The retire decision of stage D drove the address, data and write enables of all sixteen
+       ownership blocks through the port they share with the sweep. With the slice's area grown
+       by the answer address store, the slice missed 67 MHz out of context on seed 1
+       (57.48 MHz), on the path from the decision to a block's write enable.
+     - Low
+     - The sweep writes only in cycles where stage D holds no command, so the address and data
+       follow stage D's valid and the decision reaches each write enable through one gate.
+     - ``make slice-ooc`` on seeds 1 to 4; ``make slicever-regress``
+
+Found at the pins of the top level
+----------------------------------
+
+These faults were found by driving the card at its pins and reading the answers against the
+interface. Each has a top-level test that failed before the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The slice matched a recall answer on its tag, its side and the recall phase read from the
+       entry records, which are not reset. After a core reset, answers that the device held for
+       snoops from before the reset wrote the device's old data over the host's later writes,
+       or served reads that the reset had cleared, and were not counted as protocol errors.
+       After power-up any tag could match an entry whose record powered up in the recall phase.
+     - High
+     - An answer acts only on an entry that was live when the answer entered the event engine,
+       so every other answer is dropped and counted in ``PROTOCOL_ERRORS``.
+     - Top-level test ``stray_recall_answer``
+   * - P2
+     - The host output filled bits 37 to 19 of every answer's address from the current
+       ``HOST_WINDOW_BASE``, so a base written while commands were in flight changed the address
+       fields of their answers.
+     - Medium
+     - Each slice keeps the upper address bits of the host message that an entry answers, its
+       own command or a host castout merged into it, and the answer carries them.
+     - Top-level test ``window_base_answers``
+   * - P3
+     - A NAK replay waited for the packet that the card was sending, so its idle flit came up to
+       13.75 flit times after the end of the partner's nak, against the card's 11.
+     - Medium
+     - A NAK replay cuts the packet being sent: its remaining data flits go out as idle flits,
+       followed by the replay's idle flit. The replay now starts 5.63 to 5.75 flit times after
+       the nak. The card's own nak still waits for the packet being sent, up to 12.75 flit
+       times against 11, and is listed in the README's known issues.
+     - Top-level tests ``nak_replay_time`` and ``nak_send_time`` (listed miss)
+   * - P4
+     - A header of class 3 read its ring's room past the end of the three-class vector, which
+       synthesis folded onto the RSP ring, so its packet could be written over the start of the
+       REQ ring while RSP had room. Found by reading the RTL.
+     - Low
+     - Class 3 reads no room, so its packet is never written.
+     - Not covered by a test: simulation does not show the out-of-range read as synthesis
+       builds it

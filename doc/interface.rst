@@ -100,7 +100,8 @@ answered with PROT_ERROR, and the reference model reports it.
   the response to the command that carried it has arrived.
 * After every link initialization the agent owns nothing, so it must drop every line that it
   held before. A castout or release of such a line is answered with PROT_ERROR and its data is
-  dropped.
+  dropped. The agent also answers no recall that arrived before the initialization, because the
+  card takes an answer whose tag names an entry waiting for that side as the entry's answer.
 
 Where requests meet
 -------------------
