@@ -78,7 +78,7 @@ task automatic replay_record(input int side, input int figure, input real flits,
   end
   if (flits > REPLAY_CARD_LIMIT && replay_notes[side][figure] < 12) begin
     replay_notes[side][figure]++;
-    note($sformatf({test_name, ": %s link: %s after %0.1f flit times, the card sending %s at the start"},
+    note($sformatf("%s: %s link: %s after %0.1f flit times, the card sending %s at the start", test_name,
                    link_side_name(side), what, flits, slot >= 0 ? REPLAY_SLOT_NAME[slot] : "an unknown flit"));
   end
 endtask
@@ -115,14 +115,14 @@ task automatic replay_nak_trial(input int side);
   `CT_REPLAY_WAIT(`CT_SIDE(side, link.wire_find_idle(end_ps, expected, start_ps)), 20, reached)
   if (!reached) begin
     replay_unanswered[side][0]++;
-    note($sformatf({test_name, ": %s link: no replay idle flit with seq %0d after the nak"},
+    note($sformatf("%s: %s link: no replay idle flit with seq %0d after the nak", test_name,
                    link_side_name(side), expected));
   end else begin
     slot = `CT_SIDE(side, link.wire_slot_at(end_ps));
     if (`CT_SIDE(side, link.wire_find_idle(end_ps, -1, first_ps)) && first_ps < start_ps) begin
       replay_other_idle[side]++;
       if (replay_other_idle[side] <= 12)
-        note($sformatf({test_name, ": %s link: a good idle flit with another seq %0.2f flit times after the nak, the replay idle flit after %0.2f"},
+        note($sformatf("%s: %s link: a good idle flit with another seq %0.2f flit times after the nak, the replay idle flit after %0.2f", test_name,
                        link_side_name(side), (first_ps - end_ps) / REPLAY_FLIT_PS,
                        (start_ps - end_ps) / REPLAY_FLIT_PS));
     end
@@ -172,7 +172,7 @@ task automatic replay_card_nak_trial(input int side);
   `CT_REPLAY_WAIT(`CT_SIDE(side, link.wire_find_nak(end_ps, start_ps, role)), 20, reached)
   if (!reached) begin
     replay_unanswered[side][1]++;
-    note($sformatf({test_name, ": %s link: no nak from the card after the spoiled packet"},
+    note($sformatf("%s: %s link: no nak from the card after the spoiled packet", test_name,
                    link_side_name(side)));
   end else begin
     slot = `CT_SIDE(side, link.wire_slot_at(end_ps));
@@ -216,24 +216,24 @@ task automatic replay_report(input int side, input int figure, input int least);
   mean = count == 0 ? 0.0 : sum / count;
   if (count == 0)
     low = 0.0;
-  note($sformatf({test_name, ": %s link, %s: %0d measured, min %0.2f, mean %0.2f, max %0.2f flit times"},
+  note($sformatf("%s: %s link, %s: %0d measured, min %0.2f, mean %0.2f, max %0.2f flit times", test_name,
                  link_side_name(side), what, count, low, mean, high));
   slots = "";
   for (int slot = 0; slot < REPLAY_SLOTS; slot++)
     slots = {slots, $sformatf("%s%s %0d (max %0.2f)", slot == 0 ? "" : ", ", REPLAY_SLOT_NAME[slot],
                               replay_slot_counts[side][figure][slot], replay_slot_worst[side][figure][slot])};
-  note($sformatf({test_name, ": %s link, %s, by the card's flit at the start: %s"},
+  note($sformatf("%s: %s link, %s, by the card's flit at the start: %s", test_name,
                  link_side_name(side), what, slots));
 
   check(count >= least && replay_unanswered[side][figure] == 0 && replay_unrestored[side][figure] == 0,
-        $sformatf({test_name, ": %s link: %s measured %0d times (at least %0d), %0d not answered, %0d without recovery"},
+        $sformatf("%s: %s link: %s measured %0d times (at least %0d), %0d not answered, %0d without recovery", test_name,
                   link_side_name(side), what, count, least, replay_unanswered[side][figure],
                   replay_unrestored[side][figure]));
   check(replay_covered(side, figure),
-        $sformatf({test_name, ": %s link: %s measured from every flit of the card's 9-flit packets"},
+        $sformatf("%s: %s link: %s measured from every flit of the card's 9-flit packets", test_name,
                   link_side_name(side), what));
   check(count > 0 && high <= REPLAY_CARD_LIMIT,
-        $sformatf({test_name, ": %s link: %s within %0.0f flit times every time (max %0.2f)"},
+        $sformatf("%s: %s link: %s within %0.0f flit times every time (max %0.2f)", test_name,
                   link_side_name(side), what, REPLAY_CARD_LIMIT, high));
 endtask
 
@@ -258,7 +258,7 @@ task automatic replay_link(input int side, input int figure, input int least);
     end
   end
 
-  note($sformatf({test_name, ": %s link: stream of RSP_DATA, the partner's decoder follows the card's flits"},
+  note($sformatf("%s: %s link: stream of RSP_DATA, the partner's decoder follows the card's flits", test_name,
                  link_side_name(side)));
   `CT_SIDE_SET(side, max_outstanding, 32)
   `CT_SIDE_SET(side, link.log_wire, 1)
@@ -270,11 +270,11 @@ task automatic replay_link(input int side, input int figure, input int least);
   #(10 * US);
 
   if (figure == 0) begin
-    note($sformatf({test_name, ": %s link: the partner misses the card's headers"}, link_side_name(side)));
+    note($sformatf("%s: %s link: the partner misses the card's headers", test_name, link_side_name(side)));
     for (int trial = 0; trial < limit && (trial < least || !replay_covered(side, 0)); trial++)
       replay_nak_trial(side);
   end else begin
-    note($sformatf({test_name, ": %s link: the partner spoils its own headers"}, link_side_name(side)));
+    note($sformatf("%s: %s link: the partner spoils its own headers", test_name, link_side_name(side)));
     for (int trial = 0; trial < limit && (trial < least || !replay_covered(side, 1)); trial++)
       replay_card_nak_trial(side);
   end
@@ -287,11 +287,11 @@ task automatic replay_link(input int side, input int figure, input int least);
   `CT_SIDE_DO(side, link.wire_log.delete())
 
   if (figure == 0)
-    note($sformatf({test_name, ": %s link: %0d replays began after another good idle flit of the card"},
+    note($sformatf("%s: %s link: %0d replays began after another good idle flit of the card", test_name,
                    link_side_name(side), replay_other_idle[side]));
   replay_report(side, figure, least);
   check(`CT_SIDE(side, link.trainings) == trainings && stat_link_events == events,
-        $sformatf({test_name, ": %s link stays up (%0d partner trainings, %0d link changes)"},
+        $sformatf("%s: %s link stays up (%0d partner trainings, %0d link changes)", test_name,
                   link_side_name(side), `CT_SIDE(side, link.trainings) - trainings, stat_link_events - events));
 endtask
 
