@@ -33,7 +33,39 @@ packet accepted, both links stayed up, and every response agreed with the refere
 On seed 1 of the partition link, one replay idle flit (5.75 flit times) came after an ordinary
 idle flit of the card (4.75). A partner that ignores flits stops ignoring at the earlier one.
 
-The test stays in the regression as a listed miss until the card meets its figure. The stream
+## After the fix
+
+The card now cuts the packet that it is sending when a NAK replay starts: the remaining data
+flits go out as idle flits and the replay's idle flit follows (commit `eff1a20`). The test was
+split in two, `nak_replay_time` for the replay and `nak_send_time` for the card's own nak, and
+run on the RTL of commit `75a5471`, simulator seed 1.
+
+| Figure | Link | Before min / mean / max | After min / mean / max | Limit |
+|---|---|---|---|---|
+| Partner's nak to the card's replay idle flit | host | 5.63 / 8.42 / 13.63 | 5.63 / 5.63 / 5.63 | 11 |
+| | partition | 5.75 / 9.04 / 13.75 | 5.75 / 5.75 / 5.75 | 11 |
+| Partner's spoiled packet to the card's nak | host | 4.63 / 7.61 / 12.63 | 4.63 / 7.45 / 12.63 | 11 |
+| | partition | 4.75 / 8.12 / 12.75 | 4.75 / 8.44 / 12.75 | 11 |
+
+```
+PASS nak_replay_time: host link: partner's nak to the card's replay idle flit within 11 flit times every time (max 5.63)
+PASS nak_replay_time: partition link: partner's nak to the card's replay idle flit within 11 flit times every time (max 5.75)
+FAIL nak_send_time: host link: partner's spoiled packet to the card's nak within 11 flit times every time (max 12.63)
+FAIL nak_send_time: partition link: partner's spoiled packet to the card's nak within 11 flit times every time (max 12.75)
+```
+
+The replay no longer depends on where the card was in its packet. The card's own nak does, and
+it cannot be helped by cutting: the partner is not ignoring flits when the card's nak is due, so
+it reads every flit after the card's header as data until the packet's length has passed, and a
+nak on an idle flit in that stretch is never seen. The receive and transmit pipelines take 4.63
+to 4.75 flit times, so the card's figure is at least 12.63 with a 9-flit packet under way.
+With 12.75 in the run bound of *Link error limit* in place of 11, the longest run after one
+error is 49.75 flit times, far inside the 1,024 of the error limit. `nak_send_time` stays in
+the regression as a listed miss.
+
+## Before the fix
+
+The test stayed in the regression as a listed miss until the card met its figure. The stream
 kept the card's link full, so no measurement started while the card sent an idle flit or a
 header-only packet. The case list `top-smoke`, and the top-level tests `crc`,
 `s6_lost_touch_and_nak` and `r11_credit_leak`, passed with the changed partner. The whole
