@@ -63,10 +63,11 @@ With 12.75 in the run bound of *Link error limit* in place of 11, the longest ru
 error is 49.75 flit times, far inside the 1,024 of the error limit. `nak_send_time` stays in
 the regression as a listed miss.
 
-## Before the fix
+## Not measured
 
-The test stayed in the regression as a listed miss until the card met its figure. The stream
-kept the card's link full, so no measurement started while the card sent an idle flit or a
-header-only packet. The case list `top-smoke`, and the top-level tests `crc`,
-`s6_lost_touch_and_nak` and `r11_credit_leak`, passed with the changed partner. The whole
-regression was not run.
+The stream kept the card's link full, so no measurement started while the card sent an idle
+flit or a header-only packet. The partner's packets are all one flit, so a corrupted 10-flit
+WR_MASK unit was not measured, and lane skew was zero. Before the fix, the case list
+`top-smoke` and the top-level tests `crc`, `s6_lost_touch_and_nak` and `r11_credit_leak`
+passed with the changed partner; after it, the whole `make top-regress` list ran (see the
+record of the pin faults).
