@@ -2650,7 +2650,9 @@ that cycle's decisions. The model then sees a loss between the last decision tha
 as up and the first that read it as down, and an answer accepted in the cycle of the loss after
 it. Commands that the slice answers ahead of the pipeline, and a link's return, are reported at
 once, because their answers can leave before a delayed report would arrive and no decision
-depends on them.
+depends on them. A ``HOST_WINDOW_BASE`` value that a test writes in mid-traffic is given to the
+model three cycles after the slices' inputs first show it, so the model checks each host command
+against the base that its slice met.
 
 ======================================= =========================================================
 Check                                   Fails when
@@ -2663,6 +2665,8 @@ Decision                                Two live entries on a line, a queue or m
                                         rule 5, a source's commands out of arrival order
 Retirement                              The entry has not completed, commands wait on the line,
                                         or the state written differs
+Recall answer                           No recall to the side waits on the line, unless the test
+                                        has told the model to expect answers that the card drops
 End of run                              A command never decided, a busy line, or a predicted
                                         message that never appeared
 Histogram                               A word read over the bridge differs from the count that

@@ -51,6 +51,8 @@ void ct_ref_cycle(long long cycle) { model().set_cycle(static_cast<uint64_t>(cyc
 
 void ct_ref_set_window(int base) { model().set_window(static_cast<uint32_t>(base)); }
 
+void ct_ref_expect_stray_answers(int side, int count) { model().expect_stray_answers(side, count); }
+
 int ct_ref_load_memory(int line, const svBitVecVal* data) {
   return model().load_memory(line_argument(line), unpack(data));
 }

@@ -13,6 +13,7 @@ extern "C" {
 void ct_ref_reset();
 void ct_ref_cycle(long long cycle);
 void ct_ref_set_window(int base);
+void ct_ref_expect_stray_answers(int side, int count);
 int ct_ref_load_memory(int line, const svBitVecVal* data);
 int ct_ref_load_state(int line, int state);
 int ct_ref_command(int side, int opcode, int tag, long long address, const svBitVecVal* data);

@@ -45,6 +45,11 @@ import "DPI-C" function int ct_ref_decide(input int slice, input int kind, input
 // A slice reports retire_valid
 import "DPI-C" function int ct_ref_retire(input int line, input int state);
 
+// The next count recall answers of side that meet no recall waiting on their line are dropped,
+// as the card drops an answer whose tag names no waiting entry, and further ones are mismatches.
+// A test that sends such answers on purpose sets the count first, and 0 ends it.
+import "DPI-C" function void ct_ref_expect_stray_answers(input int side, input int count);
+
 // A recall answer (RECALL_RSP) is accepted by a slice's rsp input; tag is the recall tag
 import "DPI-C" function int ct_ref_recall_answer(input int side, input int status, input int tag,
                                                  input longint address, input bit [1023:0] data);

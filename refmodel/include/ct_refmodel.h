@@ -107,6 +107,7 @@ struct Statistics {
   uint64_t state_checks = 0;
   uint64_t memory_checks = 0;
   uint64_t dropped = 0;
+  uint64_t strays = 0;
 };
 
 class Model {
@@ -123,6 +124,10 @@ class Model {
   uint64_t host_address(uint32_t line) const;
   int load_memory(uint32_t line, const LineData& data);
   int load_state(uint32_t line, int state);
+
+  // Accept the next count recall answers of a side that meet no waiting recall as dropped, as the
+  // card drops an answer whose tag names no entry that waits for it
+  void expect_stray_answers(int side, int count);
 
   // core cycle of the events that follow
   void set_cycle(uint64_t cycle);
@@ -212,6 +217,7 @@ class Model {
   std::map<int, Message> pin_lines_[2];
   std::vector<Command> rule4_merged_;
   std::vector<uint32_t> held_;
+  int strays_expected_[2] = {0, 0};
   uint64_t in_use_[kSlices] = {0, 0, 0, 0};
 };
 

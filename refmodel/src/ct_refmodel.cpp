@@ -304,6 +304,7 @@ void Model::reset(Mode mode) {
   }
   rule4_merged_.clear();
   held_.clear();
+  strays_expected_[0] = strays_expected_[1] = 0;
   std::fill(in_use_, in_use_ + kSlices, 0);
 }
 
@@ -470,6 +471,10 @@ void Model::set_cycle(uint64_t cycle) {
 }
 
 void Model::set_window(uint32_t base) { window_base_ = base & kLineMask; }
+
+void Model::expect_stray_answers(int side, int count) {
+  strays_expected_[side & 1] = count > 0 ? count : 0;
+}
 
 uint64_t Model::host_address(uint32_t line) const {
   return (static_cast<uint64_t>(window_base_) << 19) | (line & kLineMask);
@@ -915,8 +920,14 @@ int Model::recall_answer(int side, int answer, int tag, uint64_t address, const 
   }
   LineRecord* rec = find_record(line);
   if (!rec || !rec->live || rec->live->phase != Phase::kWaitAnswer ||
-      rec->live->recall_side != side)
+      rec->live->recall_side != side) {
+    if (strays_expected_[side] > 0) {
+      --strays_expected_[side];
+      ++stats_.strays;
+      return 0;
+    }
     return fail(where + ": no recall to the " + side_name(side) + " is outstanding on the line");
+  }
 
   Entry& entry = *rec->live;
   int bad = 0;
@@ -1249,13 +1260,13 @@ int Model::finish() {
 std::string Model::summary() const {
   return format("commands %llu, decisions %llu, recalls %llu, answers %llu, merges %llu, "
                 "responses checked %llu, retires %llu, state checks %llu, memory checks %llu, "
-                "dropped with a link %llu, mismatches %d",
+                "dropped with a link %llu, stray answers dropped %llu, mismatches %d",
                 (unsigned long long)stats_.commands, (unsigned long long)stats_.decisions,
                 (unsigned long long)stats_.recalls, (unsigned long long)stats_.answers,
                 (unsigned long long)stats_.merges, (unsigned long long)stats_.responses_checked,
                 (unsigned long long)stats_.retires, (unsigned long long)stats_.state_checks,
                 (unsigned long long)stats_.memory_checks, (unsigned long long)stats_.dropped,
-                errors_);
+                (unsigned long long)stats_.strays, errors_);
 }
 
 }  // namespace ct_ref

@@ -800,6 +800,23 @@ void other_checks() {
     ct_ref_core_reset();
     return r | ct_ref_check_lost_lines(kHost, 0) | ct_ref_check_lost_lines(kDevice, 0);
   });
+  good("stray recall answers after a core reset are dropped when the test expects them", [] {
+    int r = preset(L, kDO, 0x11);
+    r |= cmd(kHost, kRdOwn, 1, L);
+    r |= dec(kLive, 5, kHost, kRdOwn, 1, L, kDO);
+    r |= recall(kDevice, 5, L);
+    ct_ref_core_reset();
+    ct_ref_expect_stray_answers(kDevice, 2);
+    r |= ans(kDevice, kData, 5, L, 0x22);
+    r |= ans(kDevice, kClean, 5, L);
+    ct_ref_expect_stray_answers(kDevice, 0);
+    return r | memory_is(L, 0x11) | ct_ref_check_state(L, kI);
+  });
+  bad("stray recall answer beyond the expected count", "no recall to the device", [] {
+    ct_ref_expect_stray_answers(kDevice, 1);
+    ans(kDevice, kClean, 5, L);
+    return ans(kDevice, kClean, 6, L);
+  });
   bad("core reset with a third image", "is no mix of its 2 images", [] {
     preset(L, kI, 0x11);
     cmd(kDevice, kWrFull, 1, L, 0xaa);

@@ -53,6 +53,8 @@ module ct_agent #(
   int     response_status [int];
   line_t  response_data [int];
   int     response_count [int];
+  longint response_address [int];
+  longint response_time [int];
 
   // recall answers waiting for their delay
   logic [127:0] held_answers [$];
@@ -363,6 +365,8 @@ module ct_agent #(
     response_status[tag] = status;
     response_data[tag] = data;
     response_count[tag]++;
+    response_address[tag] = longint'(header[105:68]);
+    response_time[tag] = $time;
 
     if (command == OP_CO_DIRTY || command == OP_CO_CLEAN) begin
       if (castouts_in_flight.exists(line) && castouts_in_flight[line] > 0)

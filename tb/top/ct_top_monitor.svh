@@ -4,8 +4,8 @@
 // except decisions and retirements, which the slices already report two cycles after stage D.
 // A command or recall answer sampled at cycle t acts on the slice in cycle t, the same cycle as
 // a decision of stage D sampled at t + 3, so all events meet the model in the order in which
-// they acted on the slice. Within a cycle the order is: link changes, retirements, decisions,
-// recall answers, commands, responses.
+// they acted on the slice. Within a cycle the order is: link changes, window changes,
+// retirements, decisions, recall answers, commands, responses.
 localparam int REPORT_DELAY = 3;
 
 localparam int EV_LINK_DOWN = 0;
@@ -13,6 +13,7 @@ localparam int EV_LINK_UP   = 1;
 localparam int EV_ANSWER    = 2;
 localparam int EV_COMMAND   = 3;
 localparam int EV_RESPONSE  = 4;
+localparam int EV_WINDOW    = 5;
 
 typedef struct packed {
   longint      due;
@@ -51,6 +52,9 @@ bit      model_link_up [2] = '{1'b0, 1'b0};
 bit      seen_link_up [2] = '{1'b0, 1'b0};
 bit      core_reset_before = 1'b1;
 int      core_resets = 0;
+bit      window_pending = 1'b0;
+logic [18:0] window_next = '0;
+longint  window_changed_at = -1;
 int      touched [int];
 
 // cycles of events by command (side * 1024 + tag) and by line, for the offset sweeps
@@ -122,6 +126,8 @@ function automatic void deliver(input report_t report);
       void'(ct_ref_link_up(side));
       model_link_up[side] = 1'b1;
     end
+    EV_WINDOW:
+      ct_ref_set_window(int'(report.address[18:0]));
     EV_ANSWER:
       void'(ct_ref_recall_answer(side, int'(report.status), int'(report.tag),
                                  longint'(report.address), report.data));
@@ -299,7 +305,7 @@ task automatic monitor_cycle();
 
   // A core reset drops everything in flight: flush the events that came before it first.
   if (mon_core_reset && !core_reset_before && monitor_on) begin
-    deliver_due(64'h7FFF_FFFF_FFFF_FFFF, EV_LINK_DOWN, EV_RESPONSE);
+    deliver_due(64'h7FFF_FFFF_FFFF_FFFF, EV_LINK_DOWN, EV_WINDOW);
     ct_ref_core_reset();
     core_resets++;
     for (int side = 0; side < 2; side++)
@@ -317,8 +323,9 @@ task automatic monitor_cycle();
   if (!monitor_on)
     return;
 
-  // link changes and the events due now
+  // link changes, window changes and the events due now
   deliver_due(cycle, EV_LINK_DOWN, EV_LINK_UP);
+  deliver_due(cycle, EV_WINDOW, EV_WINDOW);
   for (int slice = 0; slice < 4; slice++) begin
     if (mon_retire_valid[slice]) begin
       void'(ct_ref_retire(int'(mon_retire_line[slice]), int'(mon_retire_state[slice])));
@@ -365,6 +372,18 @@ task automatic monitor_cycle();
         note($sformatf("%s link down at cycle %0d, cause %0d (0 clock lost, 1 replay failed, 2 training seen, 3 reset)",
                        side_name(side), cycle, side == HOST ? dut.host_link.down_cause : dut.part_link.down_cause));
     end
+  // A slice checks a host command against the base of the cycle that takes its header, so a
+  // base that a test writes in mid-traffic reaches the model with the delay of the commands.
+  // The model gets only the value that the test wrote, once the slices' inputs show it.
+  if (window_pending && mon_window_base == window_next) begin
+    window_pending = 1'b0;
+    window_changed_at = $time;
+    report = '0;
+    report.due = cycle + REPORT_DELAY;
+    report.kind = 3'(EV_WINDOW);
+    report.address = 38'(window_next);
+    schedule(report);
+  end
   if (dut.host_rx_req_valid && dut.host_rx_req_ready)
     link_beat(HOST, 0, dut.host_rx_req_data, dut.host_rx_req_last);
   if (dut.host_rx_wb_valid && dut.host_rx_wb_ready)

@@ -355,7 +355,7 @@ task automatic final_checks();
                                          monitor_failures));
 
   // drain the reports still delayed, then compare every touched line
-  deliver_due(64'h7FFF_FFFF_FFFF_FFFF, EV_LINK_DOWN, EV_RESPONSE);
+  deliver_due(64'h7FFF_FFFF_FFFF_FFFF, EV_LINK_DOWN, EV_WINDOW);
   state_bad = 0;
   memory_bad = 0;
   lines = 0;
