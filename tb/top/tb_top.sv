@@ -154,6 +154,7 @@ module tb_top #(
   wire [3:0][1:0]   mon_retire_state = dut.translator.retire_state;
   wire [3:0][6:0]   mon_occupancy    = dut.translator.occupancy;
   wire              mon_core_reset   = dut.core_reset;
+  wire [18:0]       mon_window_base  = dut.translator.host_window_base;
   wire [1:0]        mon_link_up      = {dut.part_link_up, dut.host_link_up};
 
   bit     card_ready = 1'b0;
@@ -171,6 +172,7 @@ module tb_top #(
   `include "ct_top_rate.svh"
   `include "ct_top_hazards.svh"
   `include "ct_top_link.svh"
+  `include "ct_top_answers.svh"
 
   // ------------------------------------------------------------ test sequence
   longint timeout_us = 20_000;
@@ -213,7 +215,8 @@ module tb_top #(
     void'($value$plusargs("timeout_us=%d", timeout_us));
     note($sformatf("test %s", test_name));
     monitor_start();
-    if (!test_exists(test_name) && !hazard_test_exists(test_name) && !link_test_exists(test_name)) begin
+    if (!test_exists(test_name) && !hazard_test_exists(test_name) && !link_test_exists(test_name)
+        && !answer_test_exists(test_name)) begin
       check(0, $sformatf("test %s exists", test_name));
       $display("%0d passed, %0d failed", checks_passed, checks_failed);
       $finish;

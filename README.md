@@ -175,3 +175,12 @@ link's out-of-context runs and its regressions have run on it.
     device back end has run only against the simulation, not against a bridge chip.
 24. The `+seed=1` argument on the `smoke` line of `tests/cases/top-regress.txt` is read by no
     test. Simulator seeds of the top level come from `make top-seeds` (`+verilator+seed+N`).
+25. After a core reset, a recall answer with the recall tag of an entry that waited for a recall
+    when the reset came is taken by that entry. A DATA answer is written to the SDRAM over later
+    host writes, a CLEAN one starts a read for the cleared command, and neither is counted in
+    `PROTOCOL_ERRORS`. The top-level test `stray_recall_answer` fails on it and stays in the
+    regression as a listed miss.
+26. A host answer carries the `HOST_WINDOW_BASE` of the cycle in which its header is built, so a
+    base written while commands are in flight changes the address field of their answers. The
+    top-level test `window_base_answers` fails on it and stays in the regression as a listed
+    miss.
