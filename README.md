@@ -184,3 +184,15 @@ link's out-of-context runs and its regressions have run on it.
     error is 49.75 flit times, against the error limit of 1,024. The top-level test
     `nak_send_time` measures it at the pins and stays in the regression as a listed miss
     (`runs/2026-12-22-nak-replay-time.md`).
+26. A recall answer acts only on an entry that is live when the answer reaches the slice's event
+    engine, and is otherwise dropped and counted in `PROTOCOL_ERRORS`. An answer left over from
+    before a link initialization whose tag names an entry that waits again for a recall from the
+    same side cannot be told from the real answer, so the interface's agent rules forbid it. The
+    top-level test `stray_recall_answer` covers answers held across a core reset and answers
+    with every recall tag right after one. The power-up case, in which the entry records start
+    with whatever the block RAM holds, and the same sequence across a link loss (`RESET` bit 2)
+    were not run. The reference model accepts dropped answers only up to a count that the test
+    gives, and judges each by its own record of the line rather than by the tag.
+27. No test sends a header of class 3. Its packet is no longer written into the receive buffer
+    (design review row P4), but the simulation never showed the out-of-range read that synthesis
+    had built, so the fix was found and checked by reading the RTL alone.
