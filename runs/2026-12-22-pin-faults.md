@@ -78,7 +78,7 @@ Whole-design synthesis of the RTL of `91978eb`: 52,671 LUT4 and 1,891 CCU2C (56,
 |---|---|---|
 | `make test` | `eff1a20` | 27 passed, 0 failed |
 | `make top-regress` | `beae410` | 28 passed and `nak_send_time` a listed miss; link list 3 passed; bring-up 2 passed |
-| `make linkver-regress` | `beae410` | 52 passed, `skew_symmetric` a listed miss |
+| `make linkver-regress` | `beae410` | 53 passed, `skew_symmetric` a listed miss |
 | `make slicever-regress` | `beae410` | 23 passed, 0 failed |
 | `make signoff-fourstate` | `75a5471` | 24 of 24 control outputs known after reset |
 | `make refmodel-test` | `6881223` | 188 passed, 0 failed |
