@@ -1126,7 +1126,8 @@ Sweep and retraining
 While S is down, every decision reads S's states as I and no write stores them. A sweep converts
 S's states left in the ownership SRAM (HS and HE for the host, DO for the device). It uses only
 free port slots of the pipeline: it reads all 16 blocks in a cycle with no Q read and writes in a
-cycle with no retire or claim write. It drops its write of a word that a retire write reached
+cycle in which stage D holds no command, so that the write port's address and data follow D's
+valid rather than its decision. It drops its write of a word that a retire write reached
 after the sweep read it, and it waits while a command that read the word is still ahead of D,
 whose decision then claims the word. A sweep takes 8,192 read slots, about 8,400 cycles (170 us)
 at the full rate. A side stays down in the slices until its sweep has finished.
