@@ -714,8 +714,9 @@ data sheets of the parts that the specification names.
 Found at the pins of the top level
 ----------------------------------
 
-These faults were found by driving the card at its pins and reading the answers against the
-interface. Each has a top-level test that failed before the fix.
+Rows P1 to P3 were found by driving the card at its pins and reading the answers against the
+interface, and each has a top-level test that failed before the fix. Row P4 was found by reading
+the RTL.
 
 .. list-table::
    :header-rows: 1
