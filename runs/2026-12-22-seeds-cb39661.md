@@ -103,6 +103,9 @@ the trace did not change and were not run again.
 |---|---|
 | `make top-seeds`, each of seeds 1, 2 and 3 | regression 30 passed and `nak_send_time` a listed miss, link restarts 3 of 3, bring-up 2 of 2, rate and loss 10 of 10 |
 | `make slicever-seeds` | 23 passed, 0 failed on each of seeds 1, 2 and 3 |
+| `make linkver-seeds` | 53 passed on each of seeds 1, 2 and 3 on both links, `skew_symmetric` the one listed miss |
+| `make top-faults` | 16 passed, 0 failed: every injected fault is caught by the check it names |
+| `make top-coverage` | 96.0% of 4,228 RTL lines against 90%, over the 31 tests of the regression list (30 pass, `nak_send_time` fails as listed), in 602 s |
 
 On every seed `nak_replay_time` gives 5.63 flit times on the host link and 5.75 on the
 partition link against 11, `nak_send_time` 12.63 and 12.75 against 11, `stray_recall_answer`
