@@ -72,50 +72,57 @@ Figures name the run record they come from, and the record names its commit.
 Release 1.0 is not made yet. The release run of commit `075a32a` from a clean clone
 (`runs/2026-12-21-release-run.md`) did not pass: the machine lacked rumur for the Murphi models,
 the link alone missed its out-of-context target on one seed of four, and only one seed of four
-met every clock, where the committed seed and one other must. The first two are fixed after the
-run. The third, the routability of the design, is open. Every other step passed on that commit,
-the steps behind a failed one run by hand in the same clone. The training block changed after
-the run (commit `d4da586`, shown equal to the old block by an equivalence check), and only the
-link's out-of-context runs and its regressions have run on it.
+met every clock, where the committed seed and one other must. The RTL then changed for the
+faults found at the pins (`runs/2026-12-22-pin-faults.md`). On commit `cb39661`, which holds
+that RTL, the whole-device flow, sign-off, netlist, four-state and simulation runs ran again in
+an empty build folder (`runs/2026-12-22-seeds-cb39661.md`): every one of six seeds routed, and
+the committed seed 2 and seeds 4, 5 and 6 meet every clock.
 
 ### Met
 
 | Target | Figure | Record |
 |---|---|---|
-| Core clock 50 MHz, links 120 MHz, SDRAM 125 MHz, bridge 100 MHz, register 25 MHz on a routed seed, without `--timing-allow-fail` | seed 2 of commit `075a32a` meets every clock (core 56.34 MHz, host link 144.43, partition link 140.08, SDRAM 139.28, bridge 135.80, register 57.40); no second seed meets (see Open) | `runs/2026-12-21-release-run.md` |
-| Hold on a routed seed | seed 2: 83,829 paths, none failing, worst slack 0.248 ns, with the clock trees modelled at an assumed 10 ps per tile (the first path fails at 19.9 ps per tile) | `runs/2026-12-21-release-run.md` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | seed 2: 1,093 crossings listed, 0 failing; each kind that failed on the first routed netlist was judged, and the check fails on its planted cases (`make signoff-test`) | `runs/2026-12-21-release-run.md`, `runs/2026-12-21-crossings-judged.md` |
+| Core clock 50 MHz, links 120 MHz, SDRAM 125 MHz, bridge 100 MHz, register 25 MHz on a routed seed, without `--timing-allow-fail` | committed seed 2 of commit `cb39661` meets every clock (core 57.18 MHz, host link 151.22, partition link 153.02, SDRAM 140.29, bridge 142.84, register 58.21) | `runs/2026-12-22-seeds-cb39661.md` |
+| The committed seed and one other meeting every clock | seeds 2, 4, 5 and 6 of six on commit `cb39661`, each routed in 21 to 41 minutes; of seeds 1 to 4, which `make flow-seeds` judges, 2 and 4; seeds 1 and 3 miss the partition link (112.56 and 117.76 MHz) and SDRAM (118.93 and 111.56 MHz) clocks on paths that are more than nine tenths routing | `runs/2026-12-22-seeds-cb39661.md` |
+| Hold on a routed seed | seed 2 of commit `cb39661`: 84,409 paths, none failing, worst slack 0.237 ns, with the clock trees modelled at an assumed 10 ps per tile (the first path fails at 19.1 ps per tile); seed 4 none failing, 0.218 ns | `runs/2026-12-22-seeds-cb39661.md` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | seeds 2 and 4 of commit `cb39661`: 1,093 crossings listed, 0 failing; each kind that failed on the first routed netlist was judged, and the check fails on its planted cases (`make signoff-test`) | `runs/2026-12-22-seeds-cb39661.md`, `runs/2026-12-21-crossings-judged.md` |
 | Each external interface with a timing budget, assumed figures marked | link receive 249 ps each side of the sampling point, link transmit 497 ps, SDRAM at least 0.633 ns, FT601 at least 0.403 ns (specification, *I/O timing*) | `runs/2026-12-21-io-timing.md` |
-| 2.5 M line transfers a second at the pins | worst 20 us window at full rate on simulator seeds 1 to 3: random 3.36, all lines in one slice 3.35, same-line collisions 3.55, castout floods 2.92, around long input holds 3.35 M line transfers a second | `runs/2026-12-21-release-run.md` |
-| Error answers within 1 ms of a link loss | every timed loss of the regression and rate lists answered in time (29 on each of simulator seeds 1 to 3); worst 53.2 us (a short cable pull); with every tracker entry of all four slices waiting on the lost side and the sweep under full-rate traffic, at most 47.1 us | `runs/2026-12-21-release-run.md`, `runs/2026-12-21-loss-timing.md` |
-| Histograms equal to the model's counts | top-level test `r5_histograms` passes on simulator seeds 1 to 3 (every histogram word equal) | `runs/2026-12-21-release-run.md` |
-| Every response, the final ownership and the memory agreeing with the model | `make top-seeds`: all 42 top-level tests pass on each of simulator seeds 1 to 3, on commit `075a32a` and again on commit `2be2ac7`; `make slicever-seeds` 23 of 23 and `make linkver-seeds` every test but the listed miss `skew_symmetric` (also on commit `ba32d18`), on seeds 1 to 3 | `runs/2026-12-21-release-run.md` |
+| 2.5 M line transfers a second at the pins | worst 20 us window at full rate on simulator seeds 1 to 3 of commit `cb39661`: random 3.36, all lines in one slice 3.35, same-line collisions 3.55, castout floods 2.92, around long input holds 3.35 M line transfers a second | `runs/2026-12-22-seeds-cb39661.md` |
+| Error answers within 1 ms of a link loss | every timed loss of the regression and rate lists answered in time (29 on each of simulator seeds 1 to 3 of commit `cb39661`); worst 53.2 us (a short cable pull); with every tracker entry of all four slices waiting on the lost side and the sweep under full-rate traffic, at most 47.1 us | `runs/2026-12-22-seeds-cb39661.md`, `runs/2026-12-21-loss-timing.md` |
+| A NAK replay started within 11 flit times of the nak (specification, *Link error limit*) | at most 5.63 flit times on the host link and 5.75 on the partition link, on simulator seeds 1 to 3 of commit `cb39661` (`nak_replay_time`) | `runs/2026-12-22-nak-replay-time.md`, `runs/2026-12-22-seeds-cb39661.md` |
+| Histograms equal to the model's counts | top-level test `r5_histograms` passes on simulator seeds 1 to 3 of commit `cb39661` (every histogram word equal) | `runs/2026-12-22-seeds-cb39661.md` |
+| Every response, the final ownership and the memory agreeing with the model | commit `cb39661`, on each of simulator seeds 1 to 3: `make top-seeds` 45 of the 46 top-level tests pass, `nak_send_time` a listed miss (see Open); `make slicever-seeds` 23 of 23; `make linkver-seeds` 53 of 54, `skew_symmetric` a listed miss | `runs/2026-12-22-seeds-cb39661.md` |
 | Protocol, pipeline and link restart rules model-checked | 6 models pass (message 944,584 states, with link loss 1,705,254, pipeline 53,884, restart 915, link restart 2,284,836 and 15,781,660 with three disturbances) and all 17 planted faults are caught | `runs/2026-12-21-release-run.md` |
-| Line coverage of at least 90% under the top-level regression | 95.9% of 4,206 RTL lines under the 27 tests of the regression list, commit `075a32a` | `runs/2026-12-21-release-run.md` |
-| Smoke list on the synthesized netlist, and a fault in the netlist caught | 28 of 28 checks, 0 samples of the outputs differ from the RTL, 209 data responses compared at the pins; the inverted light of `flow-netlist-fault` is caught | `runs/2026-12-21-release-run.md` |
-| No unknown control output after reset (Icarus) | 24 of 24 control outputs known after reset, commit `075a32a` | `runs/2026-12-21-release-run.md` |
+| Line coverage of at least 90% under the top-level regression | 96.0% of 4,228 RTL lines under the 31 tests of the regression list, commit `cb39661` | `runs/2026-12-22-seeds-cb39661.md` |
+| Smoke list on the synthesized netlist, and a fault in the netlist caught | commit `cb39661`: 28 of 28 checks, 0 samples of the outputs differ from the RTL, 209 data responses compared at the pins; the inverted light of `flow-netlist-fault` is caught | `runs/2026-12-22-seeds-cb39661.md` |
+| No unknown control output after reset (Icarus) | 24 of 24 control outputs known after reset, commit `cb39661` | `runs/2026-12-22-seeds-cb39661.md` |
 | Every port on its pin with its I/O standard; pin and bank plan and clock table checked against the constraints | 146 ports; each of the pin check's 21 bad cases fails | `make platform-pincheck-test`, `make docs-check-test` |
-| The bitstream packs | seed 2 of commit `075a32a`, 1,591,864 bytes | `runs/2026-12-21-release-run.md` |
-| Each unit out of context at a third above its clock | slice 69.62 MHz against 67 (seed 1); link 161.24 to 168.92 MHz against 160 on seeds 1 to 4 after commit `d4da586`, core side 90.75 or more against 67; SDRAM controller 173.97 against 166.67 and 107.23 against 66.67; router and merge 144.78 against 67; trace 73.37 against 67 | `runs/2026-12-21-release-run.md`, `runs/2026-12-21-link-train-timing.md` |
-| Every check seen to fail | `make mutation-test` catches 7 planted faults (row 8 judged equivalent); `make top-faults` 16 of 16; `make model-planted` 17 of 17; each sign-off, pin, document and coverage check fails on its bad cases in CI | `runs/2026-12-21-release-run.md` |
+| The bitstream packs | seed 2 of commit `cb39661`, 1,613,331 bytes | `runs/2026-12-22-seeds-cb39661.md` |
+| Each unit out of context at a third above its clock | slice 67.16 to 76.22 MHz against 67 on seeds 1 to 4 (commit `91978eb`); link 164.2 to 178.6 MHz against 160 on seeds 1 to 4, core side 87.7 or more against 67 (commit `cb39661`); SDRAM controller 173.97 against 166.67 and 107.23 against 66.67; router and merge 144.78 against 67; trace 73.37 against 67 (commit `075a32a`, RTL unchanged since) | `runs/2026-12-22-pin-faults.md`, `runs/2026-12-22-seeds-cb39661.md`, `runs/2026-12-21-release-run.md` |
+| Every check seen to fail | `make mutation-test` catches 7 planted faults (row 8 judged equivalent); `make top-faults` 16 of 16 (commit `cb39661`); `make model-planted` 17 of 17 (commit `075a32a`, models unchanged since); each sign-off, pin, document and coverage check fails on its bad cases in CI | `runs/2026-12-22-seeds-cb39661.md`, `runs/2026-12-21-release-run.md` |
 
 ### Open
 
 | Item | Best figure | Cause | Record |
 |---|---|---|---|
-| Committed seed and one other meeting every clock | 1 of 4 seeds of commit `075a32a` (seed 2); committed seed 4 misses the partition link (118.75 MHz) and SDRAM (124.39 MHz) clocks on routing-dominated paths, seeds 1 and 3 stall in routing; the committed seed is now 2 | the design fills 73% of the logic cells (56,059 LUTs against the budget of 51,500) and router1 stalls in congested regions; three attempts: the area work on the slices, router and merge (`runs/2026-12-21-full-pnr-3.md`), the floorplan (two of four seeds met on commit `a898b8c`), and the receive buffer's read path (core clock 55.9 to 56.8 MHz where a seed routes, against 50.6 to 52.2 before) | `runs/2026-12-21-release-run.md`, `runs/2026-12-21-seeds-floorplan.md` |
 | Release 1.0 | not made | the release run above | `runs/2026-12-21-release-run.md` |
-| Size against the budget | 52,277 LUT4 and 1,891 CCU2C (56,059 LUTs against 51,500), 138 EBR against 134 | each slice took about 9,300 LUTs against 7,000 before the loss fixes; the trace takes 28 EBR against 24 because the latency start times are not in the budget | `runs/2026-12-21-release-run.md` |
+| Size against the budget | 52,671 LUT4 and 1,891 CCU2C (56,453 LUTs against 51,500), 142 EBR against 134, commit `cb39661` | each slice took about 9,300 LUTs against 7,000 before the loss fixes, and one more EBR for the address store of its answers; the trace takes 28 EBR against 24 because the latency start times are not in the budget | `runs/2026-12-22-seeds-cb39661.md`, `runs/2026-12-22-pin-faults.md` |
+| The card's own nak within 11 flit times of the end of a corrupted unit (specification, *Link error limit*) | 12.63 flit times on the host link, 12.75 on the partition link, on simulator seeds 1 to 3 of commit `cb39661` (`nak_send_time`, a listed miss) | a nak rides only on a header or idle flit, so it waits for the rest of the packet being sent; see known issue 24 | `runs/2026-12-22-nak-replay-time.md`, `runs/2026-12-22-seeds-cb39661.md` |
 
 ### Known issues
 
-1. The design is over its LUT budget (56,059 LUTs against 51,500, 138 EBR against 134) and fills
+1. The design is over its LUT budget (56,453 LUTs against 51,500, 142 EBR against 134) and fills
    73% of the device's logic cells. Each slice took about 9,300 LUTs against 7,000 before the
    loss fixes of design review rows G1 to G3 (`runs/2026-12-21-hazards.md`), and the
-   trace takes 28 EBR against 24 because the latency start times are not in the budget. router1
-   routes a seed in 30 to 100 minutes or stalls: with the floorplan, seeds 1 and 3 stalled on two
-   RTL versions (`runs/2026-12-21-seeds-floorplan.md`), and router2 did not route the design at
-   all (`runs/2026-12-21-full-pnr-3.md`).
+   trace takes 28 EBR against 24 because the latency start times are not in the budget.
+   Routing decides closure: on commit `cb39661` every one of six seeds routed in 21 to 41
+   minutes and four met every clock, while seeds 1 and 3 missed the partition link and SDRAM
+   clocks on paths that are more than nine tenths routing (`runs/2026-12-22-seeds-cb39661.md`).
+   On earlier RTL and another machine of the same kind, seeds stalled in router1 and were
+   stopped after 42 to 80 minutes (`runs/2026-12-21-seeds-floorplan.md`,
+   `runs/2026-12-21-release-run.md`), and router2 did not route the design at all
+   (`runs/2026-12-21-full-pnr-3.md`). The placed wire
+   length is in the same range in both; why every seed routed on `cb39661` was not found.
 2. The lost-line counts of the slices and the model agree after six fixes at the loss edge
    (commits `a013102` and `47a421a`, and design review rows G1 to G3). Two of the six were in
    the model's rule, so the count is a definition that the specification now states, not an
@@ -130,7 +137,8 @@ link's out-of-context runs and its regressions have run on it.
    assumed and must be checked on the board.
 6. The SDRAM and FT601 models do not run under Icarus, and the ECP5 gearing models crash it,
    which limits the four-state run to idle link pins.
-7. Whole-design synthesis takes 12 to 16 minutes, the longest check in CI.
+7. Whole-design synthesis takes 5 to 16 minutes depending on the machine (322 s in
+   `runs/2026-12-22-seeds-cb39661.md`), with `mutation-test` the longest check in CI.
 8. The deskew step covers lanes up to 4 bit times ahead of lane 0 and 8 behind, which the
    specification gives as a limit on the board and cable. The test `skew_symmetric`, which
    puts 6 bit times on either side, stays in the link regression as a listed miss
@@ -165,17 +173,15 @@ link's out-of-context runs and its regressions have run on it.
     and a renamed pointer fails it. That no other term of a read enable reads a word before it is
     published is the RTL's rule, which the check does not see. The 5.05 ns block RAM write time
     is assumed.
-20. The training block's fix of commit `d4da586` was timed out of context only, not in a
-    whole-design run, and no release run has passed with it.
-21. The trace's drain path has 0.65 ns of margin on seed 3 out of context
+20. The trace's drain path has 0.65 ns of margin on seed 3 out of context
     (`runs/2026-12-21-trace-timing.md`).
-22. A commanded core reset lasts 16 core cycles, less than a bridge round trip, so only accesses
+21. A commanded core reset lasts 16 core cycles, less than a bridge round trip, so only accesses
     queued behind the RESET write meet it (design review row C4).
-23. The lower bound of the link's clock-loss time (1 us) has no test. The host script's FT60x
+22. The lower bound of the link's clock-loss time (1 us) has no test. The host script's FT60x
     device back end has run only against the simulation, not against a bridge chip.
-24. The `+seed=1` argument on the `smoke` line of `tests/cases/top-regress.txt` is read by no
+23. The `+seed=1` argument on the `smoke` line of `tests/cases/top-regress.txt` is read by no
     test. Simulator seeds of the top level come from `make top-seeds` (`+verilator+seed+N`).
-25. The card sends its own nak up to 12.75 flit times after the end of a corrupted unit, against
+24. The card sends its own nak up to 12.75 flit times after the end of a corrupted unit, against
     the 11 flit times of the specification's *Link error limit*. A nak rides only on a header or
     idle flit, so it waits for the rest of the packet being sent (up to 8 data flits) on top of
     the receive and transmit pipelines (4.6 to 4.75 flit times). Cutting that packet would not
@@ -184,7 +190,7 @@ link's out-of-context runs and its regressions have run on it.
     error is 49.75 flit times, against the error limit of 1,024. The top-level test
     `nak_send_time` measures it at the pins and stays in the regression as a listed miss
     (`runs/2026-12-22-nak-replay-time.md`).
-26. A recall answer acts only on an entry that is live when the answer reaches the slice's event
+25. A recall answer acts only on an entry that is live when the answer reaches the slice's event
     engine, and is otherwise dropped and counted in `PROTOCOL_ERRORS`. An answer left over from
     before a link initialization whose tag names an entry that waits again for a recall from the
     same side cannot be told from the real answer, so the interface's agent rules forbid it. The
@@ -193,6 +199,6 @@ link's out-of-context runs and its regressions have run on it.
     with whatever the block RAM holds, and the same sequence across a link loss (`RESET` bit 2)
     were not run. The reference model accepts dropped answers only up to a count that the test
     gives, and judges each by its own record of the line rather than by the tag.
-27. No test sends a header of class 3. Its packet is no longer written into the receive buffer
+26. No test sends a header of class 3. Its packet is no longer written into the receive buffer
     (design review row P4), but the simulation never showed the out-of-range read that synthesis
     had built, so the fix was found and checked by reading the RTL alone.
