@@ -69,14 +69,15 @@ with `27 passed, 0 failed` in 1,196 s (20 minutes), next to twelve top-level sim
 
 Figures name the run record they come from, and the record names its commit.
 
-Release 1.0 is not made yet. The release run of commit `075a32a` from a clean clone
-(`runs/2026-12-21-release-run.md`) did not pass: the machine lacked rumur for the Murphi models,
-the link alone missed its out-of-context target on one seed of four, and only one seed of four
-met every clock, where the committed seed and one other must. The RTL then changed for the
-faults found at the pins (`runs/2026-12-22-pin-faults.md`). On commit `cb39661`, which holds
-that RTL, the whole-device flow, sign-off, netlist, four-state and simulation runs ran again in
-an empty build folder (`runs/2026-12-22-seeds-cb39661.md`): every one of six seeds routed, and
-the committed seed 2 and seeds 4, 5 and 6 meet every clock.
+`make release` passed on commit `cb39661` from a clean clone with an empty HOME, every chain and
+step of it, in 66 minutes (`runs/2026-12-22-release-run-cb39661.md`); release 1.0 has not been
+declared. The commit holds the RTL fixes of the faults found at the pins
+(`runs/2026-12-22-pin-faults.md`). The whole-device flow on it, with two seeds more than the
+release runs, is in `runs/2026-12-22-seeds-cb39661.md`: every one of six seeds routed, and the
+committed seed 2 and seeds 4, 5 and 6 meet every clock. Two targets are open (below): the size
+against its budget and the time of the card's own nak. The release run before, on commit
+`075a32a` (`runs/2026-12-21-release-run.md`), failed on a missing tool, the link's
+out-of-context target and the number of seeds meeting every clock.
 
 ### Met
 
@@ -92,20 +93,19 @@ the committed seed 2 and seeds 4, 5 and 6 meet every clock.
 | A NAK replay started within 11 flit times of the nak (specification, *Link error limit*) | at most 5.63 flit times on the host link and 5.75 on the partition link, on simulator seeds 1 to 3 of commit `cb39661` (`nak_replay_time`) | `runs/2026-12-22-nak-replay-time.md`, `runs/2026-12-22-seeds-cb39661.md` |
 | Histograms equal to the model's counts | top-level test `r5_histograms` passes on simulator seeds 1 to 3 of commit `cb39661` (every histogram word equal) | `runs/2026-12-22-seeds-cb39661.md` |
 | Every response, the final ownership and the memory agreeing with the model | commit `cb39661`, on each of simulator seeds 1 to 3: `make top-seeds` 45 of the 46 top-level tests pass, `nak_send_time` a listed miss (see Open); `make slicever-seeds` 23 of 23; `make linkver-seeds` 53 of 54, `skew_symmetric` a listed miss | `runs/2026-12-22-seeds-cb39661.md` |
-| Protocol, pipeline and link restart rules model-checked | 6 models pass (message 944,584 states, with link loss 1,705,254, pipeline 53,884, restart 915, link restart 2,284,836 and 15,781,660 with three disturbances) and all 17 planted faults are caught | `runs/2026-12-21-release-run.md` |
+| Protocol, pipeline and link restart rules model-checked | commit `cb39661`: 6 models pass (message 944,584 states, with link loss 1,705,254, pipeline 53,884, restart 915, link restart 2,284,836 and 15,781,660 with three disturbances) and all 17 planted faults are caught | `runs/2026-12-22-release-run-cb39661.md` |
 | Line coverage of at least 90% under the top-level regression | 96.0% of 4,228 RTL lines under the 31 tests of the regression list, commit `cb39661` | `runs/2026-12-22-seeds-cb39661.md` |
 | Smoke list on the synthesized netlist, and a fault in the netlist caught | commit `cb39661`: 28 of 28 checks, 0 samples of the outputs differ from the RTL, 209 data responses compared at the pins; the inverted light of `flow-netlist-fault` is caught | `runs/2026-12-22-seeds-cb39661.md` |
 | No unknown control output after reset (Icarus) | 24 of 24 control outputs known after reset, commit `cb39661` | `runs/2026-12-22-seeds-cb39661.md` |
 | Every port on its pin with its I/O standard; pin and bank plan and clock table checked against the constraints | 146 ports; each of the pin check's 21 bad cases fails | `make platform-pincheck-test`, `make docs-check-test` |
 | The bitstream packs | seed 2 of commit `cb39661`, 1,613,331 bytes | `runs/2026-12-22-seeds-cb39661.md` |
-| Each unit out of context at a third above its clock | slice 67.16 to 76.22 MHz against 67 on seeds 1 to 4 (commit `91978eb`); link 164.2 to 178.6 MHz against 160 on seeds 1 to 4, core side 87.7 or more against 67 (commit `cb39661`); SDRAM controller 173.97 against 166.67 and 107.23 against 66.67; router and merge 144.78 against 67; trace 73.37 against 67 (commit `075a32a`, RTL unchanged since) | `runs/2026-12-22-pin-faults.md`, `runs/2026-12-22-seeds-cb39661.md`, `runs/2026-12-21-release-run.md` |
-| Every check seen to fail | `make mutation-test` catches 7 planted faults (row 8 judged equivalent); `make top-faults` 16 of 16 (commit `cb39661`); `make model-planted` 17 of 17 (commit `075a32a`, models unchanged since); each sign-off, pin, document and coverage check fails on its bad cases in CI | `runs/2026-12-22-seeds-cb39661.md`, `runs/2026-12-21-release-run.md` |
+| Each unit out of context at a third above its clock | commit `cb39661`: slice 67.50 MHz against 67 (seed 1; 67.16 to 76.22 on seeds 1 to 4 of the same RTL); link 164.2 to 178.6 MHz against 160 on seeds 1 to 4, core side 87.7 or more against 67; SDRAM controller 173.16 against 166.67 and 104.10 against 66.67; router and merge 144.78 against 67; trace 73.37 against 67 | `runs/2026-12-22-release-run-cb39661.md`, `runs/2026-12-22-pin-faults.md` |
+| Every check seen to fail | commit `cb39661`: `make mutation-test` catches 7 planted faults (row 8 judged equivalent); `make top-faults` 16 of 16; `make model-planted` 17 of 17; each sign-off, pin, document and coverage check fails on its bad cases in CI | `runs/2026-12-22-release-run-cb39661.md` |
 
 ### Open
 
 | Item | Best figure | Cause | Record |
 |---|---|---|---|
-| Release 1.0 | not made | the release run above | `runs/2026-12-21-release-run.md` |
 | Size against the budget | 52,671 LUT4 and 1,891 CCU2C (56,453 LUTs against 51,500), 142 EBR against 134, commit `cb39661` | each slice took about 9,300 LUTs against 7,000 before the loss fixes, and one more EBR for the address store of its answers; the trace takes 28 EBR against 24 because the latency start times are not in the budget | `runs/2026-12-22-seeds-cb39661.md`, `runs/2026-12-22-pin-faults.md` |
 | The card's own nak within 11 flit times of the end of a corrupted unit (specification, *Link error limit*) | 12.63 flit times on the host link, 12.75 on the partition link, on simulator seeds 1 to 3 of commit `cb39661` (`nak_send_time`, a listed miss) | a nak rides only on a header or idle flit, so it waits for the rest of the packet being sent; see known issue 24 | `runs/2026-12-22-nak-replay-time.md`, `runs/2026-12-22-seeds-cb39661.md` |
 
