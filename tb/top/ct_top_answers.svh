@@ -78,32 +78,43 @@ task automatic core_reset_and_retrain(input string label);
                $sformatf("%s: both links go down and train again after the core reset", label))
 endtask
 
-// Send answers from the device and wait until the card has taken them and had time to act
-task automatic send_device_answers(input stray_t answers [$]);
-  foreach (answers[i]) begin
-    device.held_answers.push_back(answers[i].header);
-    device.held_answer_data.push_back(answers[i].data);
+// Send answers from both agents and wait until the card has taken them and had time to act
+task automatic send_answers(input stray_t host_answers [$], input stray_t device_answers [$]);
+  host.hold_answers = 1;
+  device.hold_answers = 1;
+  foreach (host_answers[i]) begin
+    host.held_answers.push_back(host_answers[i].header);
+    host.held_answer_data.push_back(host_answers[i].data);
+    host.held_answer_due.push_back($time);
+  end
+  foreach (device_answers[i]) begin
+    device.held_answers.push_back(device_answers[i].header);
+    device.held_answer_data.push_back(device_answers[i].data);
     device.held_answer_due.push_back($time);
   end
+  host.hold_answers = 0;
   device.hold_answers = 0;
-  `CT_WAIT_FOR(device.held_answers.size() == 0 && device.link.queued_packets() == 0, 400,
-               $sformatf("the card acknowledges the device's %0d answers", answers.size()))
+  `CT_WAIT_FOR(host.held_answers.size() == 0 && device.held_answers.size() == 0
+               && host.link.queued_packets() == 0 && device.link.queued_packets() == 0, 400,
+               $sformatf("the card acknowledges the host's %0d and the device's %0d answers",
+                         host_answers.size(), device_answers.size()))
   #(10 * US);
 endtask
 
-// Send a group of stray answers and check that the card drops and counts every one of them
-// without an SDRAM access or a message to either agent
-task automatic stray_group(input string what, input stray_t answers [$]);
+// Send a group of stray answers from either agent or both and check that the card drops and
+// counts every one of them without an SDRAM access or a message to either agent
+task automatic stray_group(input string test, input string what, input stray_t host_answers [$],
+                           input stray_t device_answers [$]);
   logic [31:0] errors_before, errors_after, occupancy_before, occupancy_after;
   longint reads, writes;
-  int to_host, to_device, counted;
+  int to_host, to_device, counted, answers;
   register_value(REG_PROTOCOL_ERRORS, errors_before);
   register_value(REG_SLICE_OCCUPANCY, occupancy_before);
   reads = memory.read_bursts;
   writes = memory.write_bursts;
   to_host = host.link.packets_received;
   to_device = device.link.packets_received;
-  send_device_answers(answers);
+  send_answers(host_answers, device_answers);
   register_value(REG_PROTOCOL_ERRORS, errors_after);
   register_value(REG_SLICE_OCCUPANCY, occupancy_after);
   reads = memory.read_bursts - reads;
@@ -111,16 +122,19 @@ task automatic stray_group(input string what, input stray_t answers [$]);
   to_host = host.link.packets_received - to_host;
   to_device = device.link.packets_received - to_device;
   counted = int'(errors_after - errors_before);
-  check(counted == answers.size() && reads == 0 && writes == 0 && to_host == 0 && to_device == 0
+  answers = host_answers.size() + device_answers.size();
+  check(counted == answers && reads == 0 && writes == 0 && to_host == 0 && to_device == 0
         && occupancy_after == occupancy_before,
-        $sformatf("stray_recall_answer: %s dropped and counted (PROTOCOL_ERRORS +%0d for %0d answers, SDRAM %0d read and %0d write bursts, %0d packets to the host and %0d to the device, SLICE_OCCUPANCY 0x%08h before and 0x%08h after)",
-                  what, counted, answers.size(), reads, writes, to_host, to_device, occupancy_before,
+        $sformatf("%s: %s dropped and counted (PROTOCOL_ERRORS +%0d for %0d answers, SDRAM %0d read and %0d write bursts, %0d packets to the host and %0d to the device, SLICE_OCCUPANCY 0x%08h before and 0x%08h after)",
+                  test, what, counted, answers, reads, writes, to_host, to_device, occupancy_before,
                   occupancy_after));
 endtask
 
-// A host RD_NC of each line must return the expected data
-task automatic stray_read_back(input string label, input int lines [$], input line_t expected [int],
-                               input line_t device_data [int]);
+// A host RD_NC of each line must return the expected data. A line that holds the data of one of
+// the stray answers is named as such.
+task automatic stray_read_back(input string test, input string label, input int lines [$],
+                               input line_t expected [int], input line_t stray_data [$],
+                               input string stray_source);
   int tag, status, differ;
   line_t data;
   string whose;
@@ -134,34 +148,36 @@ task automatic stray_read_back(input string label, input int lines [$], input li
       whose = "never";
       if (status >= 0)
         whose = status_name(status);
-      check(0, $sformatf("stray_recall_answer: %s: host RD_NC of line 0x%05x is answered %s, not DONE with data",
-                         label, lines[i], whose));
+      check(0, $sformatf("%s: %s: host RD_NC of line 0x%05x is answered %s, not DONE with data",
+                         test, label, lines[i], whose));
     end else if (data !== expected[lines[i]]) begin
       differ++;
       whose = "";
-      if (device_data.exists(lines[i]))
-        if (data === device_data[lines[i]])
-          whose = " (the device's line from before the core reset)";
-      check(0, $sformatf("stray_recall_answer: %s: host RD_NC of line 0x%05x returns word 0 0x%08h, expected 0x%08h%s",
-                         label, lines[i], data[31:0], expected[lines[i]][31:0], whose));
+      foreach (stray_data[j])
+        if (data === stray_data[j])
+          whose = $sformatf(" (%s)", stray_source);
+      check(0, $sformatf("%s: %s: host RD_NC of line 0x%05x returns word 0 0x%08h, expected 0x%08h%s",
+                         test, label, lines[i], data[31:0], expected[lines[i]][31:0], whose));
     end
   end
-  check(differ == 0, $sformatf("stray_recall_answer: %s: host RD_NC of all %0d lines is answered DONE with the expected data (%0d are not)",
-                               label, lines.size(), differ));
+  check(differ == 0, $sformatf("%s: %s: host RD_NC of all %0d lines is answered DONE with the expected data (%0d are not)",
+                               test, label, lines.size(), differ));
 endtask
 
 task automatic test_stray_recall_answer();
   int lines [$], tag;
-  stray_t held [$], one [$], group [$];
-  line_t written [int], kept [int], device_data [int];
+  stray_t held [$], one [$], group [$], none [$];
+  line_t written [int], kept [int], device_data [int], held_data [$];
   int held_line [int];
 
   // answers held across a core reset, sent after the host has written every line
   note("stray_recall_answer: held snoop answers across a core reset and host writes");
   hold_device_snoops("stray_recall_answer", lines, held);
   foreach (held[i])
-    if (int'(held[i].header[117:116]) == ANS_DATA)
+    if (int'(held[i].header[117:116]) == ANS_DATA) begin
       device_data[int'(held[i].header[86:68])] = held[i].data;
+      held_data.push_back(held[i].data);
+    end
   core_reset_and_retrain("stray_recall_answer");
   foreach (lines[i]) begin
     written[lines[i]] = random_line();
@@ -172,24 +188,29 @@ task automatic test_stray_recall_answer();
   foreach (held[i]) begin
     one.delete();
     one.push_back(held[i]);
-    stray_group($sformatf("the held %s answer for line 0x%05x (recall tag 0x%03x, slice %0d entry %0d), sent after the core reset and the host's WR_FULL, is",
+    stray_group("stray_recall_answer",
+                $sformatf("the held %s answer for line 0x%05x (recall tag 0x%03x, slice %0d entry %0d), sent after the core reset and the host's WR_FULL, is",
                           answer_name(int'(held[i].header[117:116])), int'(held[i].header[86:68]),
                           int'(held[i].header[115:106]), int'(held[i].header[113:112]),
-                          int'(held[i].header[111:106])), one);
+                          int'(held[i].header[111:106])), none, one);
   end
   ct_ref_expect_stray_answers(DEVICE, 0);
-  stray_read_back("after the held answers", lines, written, device_data);
+  stray_read_back("stray_recall_answer", "after the held answers", lines, written, held_data,
+                  "the device's line from before the core reset");
 
   // answers right after a core reset, with no command since, for every entry of every slice
   note("stray_recall_answer: CLEAN and DATA answers for every recall tag right after a core reset");
   hold_device_snoops("stray_recall_answer", lines, held);
   device_data.delete();
+  held_data.delete();
   foreach (lines[i])
     kept[lines[i]] = memory.read_line(19'(lines[i]));
   foreach (held[i]) begin
     held_line[int'(held[i].header[115:106])] = i;
-    if (int'(held[i].header[117:116]) == ANS_DATA)
+    if (int'(held[i].header[117:116]) == ANS_DATA) begin
       device_data[int'(held[i].header[86:68])] = held[i].data;
+      held_data.push_back(held[i].data);
+    end
   end
   core_reset_and_retrain("stray_recall_answer");
   ct_ref_expect_stray_answers(DEVICE, 512);
@@ -223,12 +244,162 @@ task automatic test_stray_recall_answer();
         end
         group.push_back(answer);
       end
-      stray_group($sformatf("%s answers for the 64 recall tags of slice %0d, half DATA and half CLEAN, sent right after a core reset, are",
-                            order, slice), group);
+      stray_group("stray_recall_answer",
+                  $sformatf("%s answers for the 64 recall tags of slice %0d, half DATA and half CLEAN, sent right after a core reset, are",
+                            order, slice), none, group);
     end
   ct_ref_expect_stray_answers(DEVICE, 0);
-  stray_read_back("after the answers for every tag", lines, kept, device_data);
+  stray_read_back("stray_recall_answer", "after the answers for every tag", lines, kept, held_data,
+                  "the device's line from before the core reset");
 endtask
+
+// ------------------------------------------------------------ stray answers after power-up
+// An entry record of the slice's event engine as it lies in the records block RAM: castout tag,
+// castout lost, side, command, silent, then the work fields with the phase on top
+typedef struct packed {
+  logic [9:0]  castout_tag;
+  logic        castout_lost;
+  logic        side;
+  logic [2:0]  command;
+  logic        silent;
+  logic [2:0]  phase;
+  logic [11:0] work_rest;
+} entry_record_t;
+
+localparam logic [2:0] PHASE_RECALL = 3'd1;
+
+entry_record_t power_up_records [4][64];
+bit            power_up_loaded = 1'b0;
+
+`define CT_RECORD_STORE(s) dut.translator.g_slice[s].slice_unit.records.store
+
+function automatic logic [$bits(entry_record_t)-1:0] record_word(input int slice, input int entry);
+  case (slice)
+    0: return `CT_RECORD_STORE(0)[entry];
+    1: return `CT_RECORD_STORE(1)[entry];
+    2: return `CT_RECORD_STORE(2)[entry];
+    default: return `CT_RECORD_STORE(3)[entry];
+  endcase
+endfunction
+
+function automatic void load_record(input int slice, input int entry, input entry_record_t record);
+  case (slice)
+    0: `CT_RECORD_STORE(0)[entry] = record;
+    1: `CT_RECORD_STORE(1)[entry] = record;
+    2: `CT_RECORD_STORE(2)[entry] = record;
+    default: `CT_RECORD_STORE(3)[entry] = record;
+  endcase
+endfunction
+
+// side of the command that an entry's record names; its recall went to the other side
+function automatic int power_up_side(input int slice, input int entry);
+  return ((entry >> 1) ^ slice) & 1;
+endfunction
+
+// Load every record in the recall phase at time 0, before the first clock edge. This testbench
+// backdoor models arbitrary power-up contents of the block RAM.
+initial begin
+  string name;
+  if ($value$plusargs("test=%s", name) && name == "stray_power_up") begin
+    for (int slice = 0; slice < 4; slice++)
+      for (int entry = 0; entry < 64; entry++) begin
+        entry_record_t record;
+        record = entry_record_t'($bits(entry_record_t)'($urandom()));
+        record.phase = PHASE_RECALL;
+        record.side = 1'(power_up_side(slice, entry));
+        power_up_records[slice][entry] = record;
+        load_record(slice, entry, record);
+      end
+    power_up_loaded = 1'b1;
+  end
+end
+
+task automatic test_stray_power_up();
+  stray_t host_group [$], device_group [$];
+  int lines [$], answer_line [4], records_kept, answers_from [2];
+  line_t kept [int], stray_data [$];
+
+  // check the load survived bring-up
+  note("stray_power_up: every entry record of the four slices powered up in the recall phase, no command sent");
+  check(power_up_loaded && $bits(`CT_RECORD_STORE(0)[0]) == $bits(entry_record_t),
+        $sformatf("stray_power_up: the 256 entry records were loaded before the first clock edge (%0d bits a record, %0d expected)",
+                  $bits(`CT_RECORD_STORE(0)[0]), $bits(entry_record_t)));
+  records_kept = 0;
+  for (int slice = 0; slice < 4; slice++)
+    for (int entry = 0; entry < 64; entry++)
+      if (record_word(slice, entry) === power_up_records[slice][entry])
+        records_kept++;
+  check(records_kept == 256,
+        $sformatf("stray_power_up: the records still hold their recall-phase words after bring-up (%0d of 256)",
+                  records_kept));
+
+  // Keep what memory holds of the lines that the answers name, and of line s of each slice s,
+  // the line of index 0, which an entry whose tracker fields power up at zero names
+  for (int slice = 0; slice < 4; slice++) begin
+    answer_line[slice] = fresh_line(slice);
+    lines.push_back(answer_line[slice]);
+    lines.push_back(slice);
+  end
+  foreach (lines[i])
+    kept[lines[i]] = memory.read_line(19'(lines[i]));
+
+  // count the answers of each agent for the model
+  answers_from = '{0, 0};
+  for (int slice = 0; slice < 4; slice++)
+    for (int entry = 0; entry < 64; entry++)
+      if (power_up_side(slice, entry) == DEVICE)
+        answers_from[HOST] += 2;
+      else
+        answers_from[DEVICE] += 2;
+  note($sformatf("stray_power_up: %0d answers from the host and %0d from the device, each from the side opposite its record's",
+                 answers_from[HOST], answers_from[DEVICE]));
+  ct_ref_expect_stray_answers(HOST, answers_from[HOST]);
+  ct_ref_expect_stray_answers(DEVICE, answers_from[DEVICE]);
+
+  // two answers a tag, one DATA and one CLEAN
+  for (int slice = 0; slice < 4; slice++)
+    for (int pass = 0; pass < 2; pass++) begin
+      string order;
+      order = "first";
+      if (pass != 0)
+        order = "second";
+      host_group.delete();
+      device_group.delete();
+      for (int entry = 0; entry < 64; entry++) begin
+        stray_t answer;
+        int side, answer_kind;
+        side = 1 - power_up_side(slice, entry);
+        answer_kind = (slice + entry + pass) % 2 == 0 ? ANS_DATA : ANS_CLEAN;
+        answer.header = '0;
+        answer.header[124:123] = 2'(CLASS_RSP);
+        answer.header[122:118] = 5'(OP_RECALL_RSP);
+        answer.header[117:116] = 2'(answer_kind);
+        answer.header[115:106] = 10'(slice * 64 + entry);
+        answer.header[86:68] = 19'(answer_line[slice]);
+        if (side == HOST)
+          answer.header[105:87] = 19'(host_window);
+        answer.data = '0;
+        if (answer_kind == ANS_DATA) begin
+          answer.data = random_line();
+          stray_data.push_back(answer.data);
+        end
+        if (side == HOST)
+          host_group.push_back(answer);
+        else
+          device_group.push_back(answer);
+      end
+      stray_group("stray_power_up",
+                  $sformatf("%s answers for the 64 recall tags of slice %0d (%0d from the host, %0d from the device), half DATA and half CLEAN, sent right after power-up, are",
+                            order, slice, host_group.size(), device_group.size()),
+                  host_group, device_group);
+    end
+  ct_ref_expect_stray_answers(HOST, 0);
+  ct_ref_expect_stray_answers(DEVICE, 0);
+  stray_read_back("stray_power_up", "after the answers for every tag", lines, kept, stray_data,
+                  "the data of a stray DATA answer");
+endtask
+
+`undef CT_RECORD_STORE
 
 // ------------------------------------------------------------ address field of answers
 // A HOST_WINDOW_BASE write while host reads are in flight. Whichever base a command meets, its
@@ -316,13 +487,21 @@ endtask
 
 // ------------------------------------------------------------ test processes
 function automatic bit answer_test_exists(input string name);
-  return name == "stray_recall_answer" || name == "window_base_answers";
+  return name == "stray_recall_answer" || name == "stray_power_up" || name == "window_base_answers";
 endfunction
 
 initial begin
   wait (card_ready);
   if (test_name == "stray_recall_answer") begin
     test_stray_recall_answer();
+    test_done = 1'b1;
+  end
+end
+
+initial begin
+  wait (card_ready);
+  if (test_name == "stray_power_up") begin
+    test_stray_power_up();
     test_done = 1'b1;
   end
 end
