@@ -8,7 +8,7 @@ that failed on the old RTL. The fixes are commits `f3cddc1` (recall answers), `5
 `91978eb` then moved the slice's ownership write path, because the new answer address store had
 pushed the slice below its out-of-context target on seed 1.
 
-## Recall answers after a core reset
+## Recall answers after a core reset or power-up
 
 The slice matched a recall answer on its tag, the answering side and the recall phase held in
 the entry records, which no reset clears. The fix takes the entry's live flag as the answer
@@ -21,8 +21,27 @@ enters the event engine. Top-level test `stray_recall_answer`:
 
 Right after a core reset, the old RTL took 2 of the 64 answers of slice 0 (`PROTOCOL_ERRORS +62
 for 64 answers`, 8 SDRAM write bursts). The entries that took them were those that had waited
-for a recall when the reset came. The power-up case and a link loss in place of the core reset
-were not run.
+for a recall when the reset came. A link loss in place of the core reset was not run.
+
+The power-up case has its own top-level test, `stray_power_up`. Before the first clock edge the
+testbench loads every entry record of the four slices with a random record in the recall phase,
+and the side field makes half of each slice's entries wait for the host and half for the
+device. With no command sent after bring-up, each recall tag gets a DATA and a CLEAN answer from
+the side that the record waits for. The old RTL took 57 to 64 of the first 64 answers of every
+slice, wrote 88 to 132 SDRAM bursts a slice, sent 3 to 12 packets to each agent and overwrote
+device line 0x00000 with the data of a stray DATA answer. The second answers were all counted,
+because the first had moved the entries out of the recall phase. At the end `SLICE_OCCUPANCY`
+read 116 to 124 for each slice's 64 entries, so the card never went quiet. Each run is
+`make top-run TOP_CASES=<list>` with a list holding the line `stray_power_up`, on the
+simulator's default seed and with `TOP_ARGUMENTS=+verilator+seed+N`:
+
+| RTL | Seeds | Result | Typical line |
+|---|---|---|---|
+| `182a7f0` with `f3cddc1` reverted | default, 1, 2, 3 | 29 passed, 11 failed on each, 74 to 87 model mismatches | `FAIL stray_power_up: first answers for the 64 recall tags of slice 0 (32 from the host, 32 from the device), half DATA and half CLEAN, sent right after power-up, are dropped and counted (PROTOCOL_ERRORS +4 for 64 answers, SDRAM 0 read and 128 write bursts, 10 packets to the host and 6 to the device, SLICE_OCCUPANCY 0x00000000 before and 0x00000079 after)` |
+| `182a7f0` | 1, 2, 3 | 39 passed, 0 failed on each | `PASS stray_power_up: first answers ... (PROTOCOL_ERRORS +64 for 64 answers, SDRAM 0 read and 0 write bursts, 0 packets to the host and 0 to the device, SLICE_OCCUPANCY 0x00000000 before and 0x00000000 after)` |
+
+On `182a7f0`, `stray_recall_answer` (69 passed) and `smoke` (27 passed) also pass on the default
+seed. The rest of the regression was not run on it.
 
 ## Address field of answers across a window base write
 
