@@ -195,9 +195,13 @@ out-of-context target and the number of seeds meeting every clock.
     before a link initialization whose tag names an entry that waits again for a recall from the
     same side cannot be told from the real answer, so the interface's agent rules forbid it. The
     top-level test `stray_recall_answer` covers answers held across a core reset and answers
-    with every recall tag right after one. The power-up case, in which the entry records start
-    with whatever the block RAM holds, and the same sequence across a link loss (`RESET` bit 2)
-    were not run. The reference model accepts dropped answers only up to a count that the test
+    with every recall tag right after one. The top-level test `stray_power_up` covers the
+    power-up case, in which the entry records start with whatever the block RAM holds. Its
+    power-up contents are modelled by a testbench load that puts every record of the four slices
+    in the recall phase before the first clock edge, and each recall tag then gets a DATA and a
+    CLEAN answer from the side that its record waits for (`runs/2026-12-22-pin-faults.md`). The
+    sequence of `stray_recall_answer` with a link loss (`RESET` bit 2) in place of the core reset
+    was not run. The reference model accepts dropped answers only up to a count that the test
     gives, and judges each by its own record of the line rather than by the tag.
 26. No test sends a header of class 3. Its packet is no longer written into the receive buffer
     (design review row P4), but the simulation never showed the out-of-range read that synthesis
