@@ -736,7 +736,7 @@ the RTL.
      - High
      - An answer acts only on an entry that was live when the answer entered the event engine,
        so every other answer is dropped and counted in ``PROTOCOL_ERRORS``.
-     - Top-level test ``stray_recall_answer``
+     - Top-level tests ``stray_recall_answer`` and ``stray_power_up``
    * - P2
      - The host output filled bits 37 to 19 of every answer's address from the current
        ``HOST_WINDOW_BASE``, so a base written while commands were in flight changed the address
