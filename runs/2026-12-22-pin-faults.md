@@ -41,7 +41,12 @@ simulator's default seed and with `TOP_ARGUMENTS=+verilator+seed+N`:
 | `182a7f0` | 1, 2, 3 | 39 passed, 0 failed on each | `PASS stray_power_up: first answers ... (PROTOCOL_ERRORS +64 for 64 answers, SDRAM 0 read and 0 write bursts, 0 packets to the host and 0 to the device, SLICE_OCCUPANCY 0x00000000 before and 0x00000000 after)` |
 
 On `182a7f0`, `stray_recall_answer` (69 passed) and `smoke` (27 passed) also pass on the default
-seed. The rest of the regression was not run on it.
+seed. On commit `6426976`, which holds the test, `make top-seeds` passes on each of simulator
+seeds 1, 2 and 3: regression 31 passed and `nak_send_time` a listed miss, link restarts 3 of 3,
+bring-up 2 of 2, rate and loss 10 of 10, with `stray_power_up` at 39 passed, 0 failed, and the
+rate and loss figures of `runs/2026-12-22-seeds-cb39661.md` unchanged. The netlist testbench
+builds with the test in it (551 s), and `make flow-netlist-smoke` passes again (28 checks, 0
+samples differ). `make top-coverage` was not run again.
 
 ## Address field of answers across a window base write
 
