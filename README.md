@@ -14,10 +14,12 @@ make test
 This is what CI runs (`.ci/run`, which first installs what the checks use). It runs every check
 listed in `scripts/checks.txt`, six at a time, prints each as it finishes, and ends with
 `N passed, N failed`. Each check is a make target and leaves its log in `build/checks/`. The
-longest check is `flow-pack`, which synthesizes the whole design and packs it for the device.
+longest checks are `mutation-test` and `flow-pack`, which synthesizes the whole design and packs
+it for the device.
 
-The last local run of `.ci/run` on a clean clone of commit `725f0df`, with an empty HOME, ended
-with `27 passed, 0 failed` in 1,196 s (20 minutes), next to twelve top-level simulations.
+The last local run of `.ci/run` on a clean clone of commit `6426976`, with an empty HOME, ended
+with `27 passed, 0 failed` in 384 s on a machine of 15 cores, next to top-level simulations and
+a netlist build. On another machine of the same kind it took 1,196 s (commit `725f0df`).
 
 ## Documents
 
@@ -92,7 +94,7 @@ out-of-context target and the number of seeds meeting every clock.
 | Error answers within 1 ms of a link loss | every timed loss of the regression and rate lists answered in time (29 on each of simulator seeds 1 to 3 of commit `cb39661`); worst 53.2 us (a short cable pull); with every tracker entry of all four slices waiting on the lost side and the sweep under full-rate traffic, at most 47.1 us | `runs/2026-12-22-seeds-cb39661.md`, `runs/2026-12-21-loss-timing.md` |
 | A NAK replay started within 11 flit times of the nak (specification, *Link error limit*) | at most 5.63 flit times on the host link and 5.75 on the partition link, on simulator seeds 1 to 3 of commit `cb39661` (`nak_replay_time`) | `runs/2026-12-22-nak-replay-time.md`, `runs/2026-12-22-seeds-cb39661.md` |
 | Histograms equal to the model's counts | top-level test `r5_histograms` passes on simulator seeds 1 to 3 of commit `cb39661` (every histogram word equal) | `runs/2026-12-22-seeds-cb39661.md` |
-| Every response, the final ownership and the memory agreeing with the model | commit `cb39661`, on each of simulator seeds 1 to 3: `make top-seeds` 45 of the 46 top-level tests pass, `nak_send_time` a listed miss (see Open); `make slicever-seeds` 23 of 23; `make linkver-seeds` 53 of 54, `skew_symmetric` a listed miss | `runs/2026-12-22-seeds-cb39661.md` |
+| Every response, the final ownership and the memory agreeing with the model | on each of simulator seeds 1 to 3: `make top-seeds` 46 of the 47 top-level tests pass, `nak_send_time` a listed miss (see Open), commit `6426976`; `make slicever-seeds` 23 of 23 and `make linkver-seeds` 53 of 54, `skew_symmetric` a listed miss, commit `cb39661` | `runs/2026-12-22-pin-faults.md`, `runs/2026-12-22-seeds-cb39661.md` |
 | Protocol, pipeline and link restart rules model-checked | commit `cb39661`: 6 models pass (message 944,584 states, with link loss 1,705,254, pipeline 53,884, restart 915, link restart 2,284,836 and 15,781,660 with three disturbances) and all 17 planted faults are caught | `runs/2026-12-22-release-run-cb39661.md` |
 | Line coverage of at least 90% under the top-level regression | 96.0% of 4,228 RTL lines under the 31 tests of the regression list, commit `cb39661` | `runs/2026-12-22-seeds-cb39661.md` |
 | Smoke list on the synthesized netlist, and a fault in the netlist caught | commit `cb39661`: 28 of 28 checks, 0 samples of the outputs differ from the RTL, 209 data responses compared at the pins; the inverted light of `flow-netlist-fault` is caught | `runs/2026-12-22-seeds-cb39661.md` |
