@@ -1,7 +1,8 @@
 // NAK replay timing at the pins
 
 localparam real REPLAY_FLIT_PS = 33_333.333;
-localparam real REPLAY_CARD_LIMIT = 11.0;
+// the card's limits: replay idle flit after a nak, own nak after a bad unit
+localparam real REPLAY_CARD_LIMIT [2] = '{11.0, 13.0};
 localparam int  REPLAY_SLOTS = 11;
 localparam string REPLAY_SLOT_NAME [REPLAY_SLOTS] = '{
   "an idle flit", "a header-only packet", "the header", "data flit 1", "data flit 2",
@@ -76,7 +77,7 @@ task automatic replay_record(input int side, input int figure, input real flits,
     if (flits > replay_slot_worst[side][figure][slot])
       replay_slot_worst[side][figure][slot] = flits;
   end
-  if (flits > REPLAY_CARD_LIMIT && replay_notes[side][figure] < 12) begin
+  if (flits > REPLAY_CARD_LIMIT[figure] && replay_notes[side][figure] < 12) begin
     replay_notes[side][figure]++;
     note($sformatf("%s: %s link: %s after %0.1f flit times, the card sending %s at the start", test_name,
                    link_side_name(side), what, flits, slot >= 0 ? REPLAY_SLOT_NAME[slot] : "an unknown flit"));
@@ -232,9 +233,9 @@ task automatic replay_report(input int side, input int figure, input int least);
   check(replay_covered(side, figure),
         $sformatf("%s: %s link: %s measured from every flit of the card's 9-flit packets", test_name,
                   link_side_name(side), what));
-  check(count > 0 && high <= REPLAY_CARD_LIMIT,
+  check(count > 0 && high <= REPLAY_CARD_LIMIT[figure],
         $sformatf("%s: %s link: %s within %0.0f flit times every time (max %0.2f)", test_name,
-                  link_side_name(side), what, REPLAY_CARD_LIMIT, high));
+                  link_side_name(side), what, REPLAY_CARD_LIMIT[figure], high));
 endtask
 
 // Measure one figure on one link under a stream of the card's answers
