@@ -800,28 +800,39 @@ The limit is set above the longest run that a replay can make with one or two er
 traffic a good unit ends at least every 10 flit times (WR_MASK). After a bad unit the receiver
 ignores flits until the idle flit that starts the partner's replay. Every side must start that
 idle flit within 12 flit times of the end of the good unit that carries the ``nak``, and the card
-needs at most 11. The run is then bounded as follows.
+needs at most 11. The card's own ``nak`` waits for the packet that it is sending, because a
+partner that took the packet's header reads the flits after it as data. The run is then bounded
+as follows.
 
-======================================================================== ==========
-Part of the run after one error                                          Flit times
-======================================================================== ==========
-The corrupted unit, up to its last flit (WR_MASK)                        10
-The card's next header or idle flit, which carries ``nak``, after the     11
-packet that it is sending
-Wire and gearing toward the partner                                      2
-The partner's check of that unit, at the end of its packet                10
-The partner's start of the replay                                        12
-Wire, gearing and the card's receive pipeline                            3
-Longest run after one error                                              48
-======================================================================== ==========
+.. list-table::
+   :header-rows: 1
+   :widths: 85 15
+
+   * - Part of the run after one error
+     - Flit times
+   * - The corrupted unit, up to its last flit (WR_MASK)
+     - 10
+   * - The card's next header or idle flit, which carries ``nak``, after the rest of the 9-flit
+       packet that it is sending and the card's receive and transmit pipelines
+     - 13
+   * - Wire and gearing toward the partner
+     - 2
+   * - The partner's check of that unit, at the end of its packet
+     - 10
+   * - The partner's start of the replay
+     - 12
+   * - Wire, gearing and the card's receive pipeline
+     - 3
+   * - Longest run after one error
+     - 50
 
 Two errors can stretch the run to the replay timer, 512 flit times. In the first case the
 replay's idle flit or its first packet is corrupted too, and the partner does not answer the
 same ``nak`` a second time. In the second case a unit that carries this side's ``nak`` is
-corrupted within 48 flit times of the first error, in either order. The partner then ignores
+corrupted within 50 flit times of the first error, in either order. The partner then ignores
 every header, and on a busy link both sides send only headers, so neither sees the other's
 ``nak`` until a replay timer runs out and its replay's idle flit ends the other side's ignoring.
-Either run ends within 48 + 10 + 512 + 15 = 585 flit times. A false trip therefore needs a third
+Either run ends within 50 + 10 + 512 + 15 = 587 flit times. A false trip therefore needs a third
 error, in one of two windows of at most 11 flits: the idle flit and first packet of each replay
 that ends the run.
 
@@ -831,10 +842,10 @@ probability of 1.28e-10. One direction carries 30 M flits/s, 9.5e14 flits a year
 at most
 
 * 121,000 x (11 x 1.28e-10)^2 = 2.4e-13 for a spoiled replay,
-* 121,000 x (2 x 48 x 1.28e-10) x (22 x 1.28e-10) = 4.2e-12 for a pair of errors in opposite
+* 121,000 x (2 x 50 x 1.28e-10) x (22 x 1.28e-10) = 4.4e-12 for a pair of errors in opposite
   directions,
 
-about 4.4e-12 in all. At a rate a thousand times worse (1e-9) it is 4.4e-3.
+about 4.6e-12 in all. At a rate a thousand times worse (1e-9) it is 4.6e-3.
 
 The limit and the eight-replay rule watch opposite directions and both report cause 1. The
 replay rule sees that the partner does not acknowledge this side's packets, and it never fires on
