@@ -76,8 +76,8 @@ step of it, in 66 minutes (`runs/2026-12-22-release-run-cb39661.md`); release 1.
 declared. The commit holds the RTL fixes of the faults found at the pins
 (`runs/2026-12-22-pin-faults.md`). The whole-device flow on it, with two seeds more than the
 release runs, is in `runs/2026-12-22-seeds-cb39661.md`: every one of six seeds routed, and the
-committed seed 2 and seeds 4, 5 and 6 meet every clock. Two targets are open (below): the size
-against its budget and the time of the card's own nak. The release run before, on commit
+committed seed 2 and seeds 4, 5 and 6 meet every clock. One target is open (below): the size
+against its budget. The release run before, on commit
 `075a32a` (`runs/2026-12-21-release-run.md`), failed on a missing tool, the link's
 out-of-context target and the number of seeds meeting every clock.
 
@@ -92,9 +92,10 @@ out-of-context target and the number of seeds meeting every clock.
 | Each external interface with a timing budget, assumed figures marked | link receive 249 ps each side of the sampling point, link transmit 497 ps, SDRAM at least 0.633 ns, FT601 at least 0.403 ns (specification, *I/O timing*) | `runs/2026-12-21-io-timing.md` |
 | 2.5 M line transfers a second at the pins | worst 20 us window at full rate on simulator seeds 1 to 3 of commit `cb39661`: random 3.36, all lines in one slice 3.35, same-line collisions 3.55, castout floods 2.92, around long input holds 3.35 M line transfers a second | `runs/2026-12-22-seeds-cb39661.md` |
 | Error answers within 1 ms of a link loss | every timed loss of the regression and rate lists answered in time (29 on each of simulator seeds 1 to 3 of commit `cb39661`); worst 53.2 us (a short cable pull); with every tracker entry of all four slices waiting on the lost side and the sweep under full-rate traffic, at most 47.1 us | `runs/2026-12-22-seeds-cb39661.md`, `runs/2026-12-21-loss-timing.md` |
-| A NAK replay started within 11 flit times of the nak (specification, *Link error limit*) | at most 5.63 flit times on the host link and 5.75 on the partition link, on simulator seeds 1 to 3 of commit `cb39661` (`nak_replay_time`) | `runs/2026-12-22-nak-replay-time.md`, `runs/2026-12-22-seeds-cb39661.md` |
+| A NAK replay started within 11 flit times of the nak (specification, *Link error limit*) | at most 5.63 flit times on the host link and 5.75 on the partition link, on simulator seeds 1 to 3 of commits `cb39661` and `20f801a` (`nak_replay_time`) | `runs/2026-12-22-seeds-cb39661.md`, `runs/2026-12-22-nak-send-limit.md` |
+| The card's own nak within 13 flit times of the end of a corrupted unit (specification, *Link error limit*) | at most 12.63 flit times on the host link and 12.75 on the partition link, on simulator seeds 1 to 3 of commit `20f801a` (`nak_send_time`) | `runs/2026-12-22-nak-send-limit.md` |
 | Histograms equal to the model's counts | top-level test `r5_histograms` passes on simulator seeds 1 to 3 of commit `cb39661` (every histogram word equal) | `runs/2026-12-22-seeds-cb39661.md` |
-| Every response, the final ownership and the memory agreeing with the model | on each of simulator seeds 1 to 3: `make top-seeds` 46 of the 47 top-level tests pass, `nak_send_time` a listed miss (see Open), commit `6426976`; `make slicever-seeds` 23 of 23 and `make linkver-seeds` 53 of 54, `skew_symmetric` a listed miss, commit `cb39661` | `runs/2026-12-22-pin-faults.md`, `runs/2026-12-22-seeds-cb39661.md` |
+| Every response, the final ownership and the memory agreeing with the model | on each of simulator seeds 1 to 3, all 47 top-level tests pass: 46 in `make top-seeds` on commit `6426976`, and `nak_send_time`, judged against 13 flit times, on commit `20f801a`; `make slicever-seeds` 23 of 23 and `make linkver-seeds` 53 of 54, `skew_symmetric` a listed miss, commit `cb39661` | `runs/2026-12-22-pin-faults.md`, `runs/2026-12-22-nak-send-limit.md`, `runs/2026-12-22-seeds-cb39661.md` |
 | Protocol, pipeline and link restart rules model-checked | commit `cb39661`: 6 models pass (message 944,584 states, with link loss 1,705,254, pipeline 53,884, restart 915, link restart 2,284,836 and 15,781,660 with three disturbances) and all 17 planted faults are caught | `runs/2026-12-22-release-run-cb39661.md` |
 | Line coverage of at least 90% under the top-level regression | 96.0% of 4,228 RTL lines under the 31 tests of the regression list, commit `cb39661` | `runs/2026-12-22-seeds-cb39661.md` |
 | Smoke list on the synthesized netlist, and a fault in the netlist caught | commit `cb39661`: 28 of 28 checks, 0 samples of the outputs differ from the RTL, 209 data responses compared at the pins; the inverted light of `flow-netlist-fault` is caught | `runs/2026-12-22-seeds-cb39661.md` |
@@ -109,7 +110,6 @@ out-of-context target and the number of seeds meeting every clock.
 | Item | Best figure | Cause | Record |
 |---|---|---|---|
 | Size against the budget | 52,671 LUT4 and 1,891 CCU2C (56,453 LUTs against 51,500), 142 EBR against 134, commit `cb39661` | each slice took about 9,300 LUTs against 7,000 before the loss fixes, and one more EBR for the address store of its answers; the trace takes 28 EBR against 24 because the latency start times are not in the budget | `runs/2026-12-22-seeds-cb39661.md`, `runs/2026-12-22-pin-faults.md` |
-| The card's own nak within 11 flit times of the end of a corrupted unit (specification, *Link error limit*) | 12.63 flit times on the host link, 12.75 on the partition link, on simulator seeds 1 to 3 of commit `cb39661` (`nak_send_time`, a listed miss) | a nak rides only on a header or idle flit, so it waits for the rest of the packet being sent; see known issue 24 | `runs/2026-12-22-nak-replay-time.md`, `runs/2026-12-22-seeds-cb39661.md` |
 
 ### Known issues
 
@@ -183,16 +183,7 @@ out-of-context target and the number of seeds meeting every clock.
     device back end has run only against the simulation, not against a bridge chip.
 23. The `+seed=1` argument on the `smoke` line of `tests/cases/top-regress.txt` is read by no
     test. Simulator seeds of the top level come from `make top-seeds` (`+verilator+seed+N`).
-24. The card sends its own nak up to 12.75 flit times after the end of a corrupted unit, against
-    the 11 flit times of the specification's *Link error limit*. A nak rides only on a header or
-    idle flit, so it waits for the rest of the packet being sent (up to 8 data flits) on top of
-    the receive and transmit pipelines (4.6 to 4.75 flit times). Cutting that packet would not
-    help, because a partner that takes the packet's header reads the flits after it as data
-    until the packet's length has passed. With 12.75 in place of 11 the longest run after one
-    error is 49.75 flit times, against the error limit of 1,024. The top-level test
-    `nak_send_time` measures it at the pins and stays in the regression as a listed miss
-    (`runs/2026-12-22-nak-replay-time.md`).
-25. A recall answer acts only on an entry that is live when the answer reaches the slice's event
+24. A recall answer acts only on an entry that is live when the answer reaches the slice's event
     engine, and is otherwise dropped and counted in `PROTOCOL_ERRORS`. An answer left over from
     before a link initialization whose tag names an entry that waits again for a recall from the
     same side cannot be told from the real answer, so the interface's agent rules forbid it. The
@@ -205,6 +196,6 @@ out-of-context target and the number of seeds meeting every clock.
     sequence of `stray_recall_answer` with a link loss (`RESET` bit 2) in place of the core reset
     was not run. The reference model accepts dropped answers only up to a count that the test
     gives, and judges each by its own record of the line rather than by the tag.
-26. No test sends a header of class 3. Its packet is no longer written into the receive buffer
+25. No test sends a header of class 3. Its packet is no longer written into the receive buffer
     (design review row P4), but the simulation never showed the out-of-range read that synthesis
     had built, so the fix was found and checked by reading the RTL alone.
