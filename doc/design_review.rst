@@ -86,7 +86,7 @@ First review of the plan
      - High
      - Each dual-clock FIFO resets as a unit, and its core port stays not ready until both halves
        are out of reset.
-     - ``make linkver-regress`` tests ``companion_reset``, ``cable_pull`` and ``link_reset``; ``make sdram-smoke`` resets in mid-traffic
+     - ``make linkver-regress`` tests ``companion_reset``, ``cable_pull`` and ``link_reset``; ``make sdram-smoke`` resets in mid-traffic and core resets at every offset of a line write and of a line read; top-level tests ``resets`` and ``core_reset_read_cut``
    * - R11
      - A corrupted idle flit that returned credits was never replayed, and the credits leaked
        until the link hung.

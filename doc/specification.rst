@@ -1366,6 +1366,10 @@ a line's first burst, which covers the four bursts, the acknowledge delay and th
 in the second slot. It then reads back every line written in the run. Each word must equal the
 same word of one of the line's images, which are its data before its writes in flight at a
 reset and the data of each of them. Before the first core reset no write word may be masked.
+It cuts line reads in the same way, at each of 48 offsets from a line's first read burst, which
+covers the read data delay and the four bursts of capture. A read beat after a reset must
+belong to a read that the port accepted after it, with that read's tag, beat order and data,
+and at least one reset must arrive while read data is being captured.
 
 ======================= ============ ==============================================
 Traffic                 Lines/s      Limit
@@ -1404,8 +1408,8 @@ Commanded reset (RESET bit 3)       Port stops taking commands, every accepted c
 Core reset                          Queues reset. The lines that the engine already holds
                                     finish their bursts, but every word that had not left the
                                     write data crossing before the reset is written with DQM
-                                    high. No acknowledge is sent, and the parts are not
-                                    initialized again
+                                    high. No acknowledge and no read data of these lines is
+                                    delivered, and the parts are not initialized again
 =================================== =========================================================
 
 A line write that a core reset or an SDRAM domain reset cuts off may have reached memory in

@@ -174,6 +174,7 @@ module tb_top #(
   `include "ct_top_link.svh"
   `include "ct_top_replay.svh"
   `include "ct_top_answers.svh"
+  `include "ct_top_read_cut.svh"
 
   // ------------------------------------------------------------ test sequence
   longint timeout_us = 20_000;
@@ -217,7 +218,8 @@ module tb_top #(
     note($sformatf("test %s", test_name));
     monitor_start();
     if (!test_exists(test_name) && !hazard_test_exists(test_name) && !link_test_exists(test_name)
-        && !replay_test_exists(test_name) && !answer_test_exists(test_name)) begin
+        && !replay_test_exists(test_name) && !answer_test_exists(test_name)
+        && !read_cut_test_exists(test_name)) begin
       check(0, $sformatf("test %s exists", test_name));
       $display("%0d passed, %0d failed", checks_passed, checks_failed);
       $finish;

@@ -182,6 +182,20 @@ module ct_sdram_smoke_tb;
       refreshes_with_lines++;
   end
 
+  // Resets that cut a line read while its data was being captured. The queue reset may arrive
+  // on an SDRAM edge, so a reset counts only when the capture word read at the edge before was
+  // 1 to 5, and the word that the reset meets is then not zero whichever comes first.
+  int         read_captures_cut = 0;
+  logic [2:0] capture_word_before = '0;
+  logic       queue_reset_seen = 1'b0;
+
+  always @(posedge clk_sdram) begin
+    if (dut.queue_reset_sdram && !queue_reset_seen && capture_word_before inside {[1:5]})
+      read_captures_cut++;
+    queue_reset_seen = dut.queue_reset_sdram;
+    capture_word_before = dut.engine.capture_word;
+  end
+
   // totals
   function automatic int total_done();
     int sum = 0;
@@ -389,6 +403,28 @@ module ct_sdram_smoke_tb;
     read_back("the cut line writes");
     if (total_of(slice_mixed) == 0 || stub_masked == 0)
       fail("no line write was cut off in the middle");
+
+    // the drivers fail a read beat that no read of theirs accepted after the reset asks for
+    $display("[tb] core reset at every offset of a line read");
+    read_percent = 100;
+    read_captures_cut = 0;
+    enable = 1'b1;
+    for (int offset = 0; offset < CUT_OFFSETS; offset++) begin
+      do @(posedge clk_sdram);
+      while (!(dut.engine.issue_column && !dut.engine.current.write && !dut.engine.current.orphan
+               && dut.engine.burst_index == 2'd0));
+      repeat (offset) @(posedge clk_sdram);
+      core_reset_cut();
+    end
+    wait_core(2_000);
+    enable = 1'b0;
+    wait_quiet();
+    $display("[tb] %0d of %0d core resets cut a line read while its data was being captured",
+             read_captures_cut, CUT_OFFSETS);
+    if (read_captures_cut == 0)
+      fail("no core reset cut a line read while its data was being captured");
+    if (stub_inits != inits_before)
+      fail("a core reset reinitialized the parts");
     line_pool = 32;
 
     $display("[tb] SDRAM power-on reset in mid-traffic");
