@@ -95,7 +95,7 @@ out-of-context target and the number of seeds meeting every clock.
 | A NAK replay started within 11 flit times of the nak (specification, *Link error limit*) | at most 5.63 flit times on the host link and 5.75 on the partition link, on simulator seeds 1 to 3 of commits `cb39661` and `20f801a` (`nak_replay_time`) | `runs/2026-12-22-seeds-cb39661.md`, `runs/2026-12-22-nak-send-limit.md` |
 | The card's own nak within 13 flit times of the end of a corrupted unit (specification, *Link error limit*) | at most 12.63 flit times on the host link and 12.75 on the partition link, on simulator seeds 1 to 3 of commit `20f801a` (`nak_send_time`) | `runs/2026-12-22-nak-send-limit.md` |
 | Histograms equal to the model's counts | top-level test `r5_histograms` passes on simulator seeds 1 to 3 of commit `cb39661` (every histogram word equal) | `runs/2026-12-22-seeds-cb39661.md` |
-| Every response, the final ownership and the memory agreeing with the model | on each of simulator seeds 1 to 3, all 47 top-level tests pass: 46 in `make top-seeds` on commit `6426976`, and `nak_send_time`, judged against 13 flit times, on commit `20f801a`; `make slicever-seeds` 23 of 23 and `make linkver-seeds` 53 of 54, `skew_symmetric` a listed miss, commit `cb39661` | `runs/2026-12-22-pin-faults.md`, `runs/2026-12-22-nak-send-limit.md`, `runs/2026-12-22-seeds-cb39661.md` |
+| Every response, the final ownership and the memory agreeing with the model | on each of simulator seeds 1 to 3, all 48 top-level tests pass: 46 in `make top-seeds` on commit `6426976`, `nak_send_time`, judged against 13 flit times, on commit `20f801a`, and `core_reset_read_cut` on commit `5e1fba8`; `make slicever-seeds` 23 of 23 and `make linkver-seeds` 53 of 54, `skew_symmetric` a listed miss, commit `cb39661` | `runs/2026-12-22-pin-faults.md`, `runs/2026-12-22-nak-send-limit.md`, `runs/2026-12-23-read-cut-reset.md`, `runs/2026-12-22-seeds-cb39661.md` |
 | Protocol, pipeline and link restart rules model-checked | commit `cb39661`: 6 models pass (message 944,584 states, with link loss 1,705,254, pipeline 53,884, restart 915, link restart 2,284,836 and 15,781,660 with three disturbances) and all 17 planted faults are caught | `runs/2026-12-22-release-run-cb39661.md` |
 | Line coverage of at least 90% under the top-level regression | 96.0% of 4,228 RTL lines under the 31 tests of the regression list, commit `cb39661` | `runs/2026-12-22-seeds-cb39661.md` |
 | Smoke list on the synthesized netlist, and a fault in the netlist caught | commit `cb39661`: 28 of 28 checks, 0 samples of the outputs differ from the RTL, 209 data responses compared at the pins; the inverted light of `flow-netlist-fault` is caught | `runs/2026-12-22-seeds-cb39661.md` |
@@ -103,7 +103,7 @@ out-of-context target and the number of seeds meeting every clock.
 | Every port on its pin with its I/O standard; pin and bank plan and clock table checked against the constraints | 146 ports; each of the pin check's 21 bad cases fails | `make platform-pincheck-test`, `make docs-check-test` |
 | The bitstream packs | seed 2 of commit `cb39661`, 1,613,331 bytes | `runs/2026-12-22-seeds-cb39661.md` |
 | Each unit out of context at a third above its clock | commit `cb39661`: slice 67.50 MHz against 67 (seed 1; 67.16 to 76.22 on seeds 1 to 4 of the same RTL); link 164.2 to 178.6 MHz against 160 on seeds 1 to 4, core side 87.7 or more against 67; SDRAM controller 173.16 against 166.67 and 104.10 against 66.67; router and merge 144.78 against 67; trace 73.37 against 67 | `runs/2026-12-22-release-run-cb39661.md`, `runs/2026-12-22-pin-faults.md` |
-| Every check seen to fail | commit `cb39661`: `make mutation-test` catches 7 planted faults (row 8 judged equivalent); `make top-faults` 16 of 16; `make model-planted` 17 of 17; each sign-off, pin, document and coverage check fails on its bad cases in CI | `runs/2026-12-22-release-run-cb39661.md` |
+| Every check seen to fail | commit `cb39661`: `make mutation-test` catches 7 planted faults (row 8 judged equivalent); `make top-faults` 16 of 16; `make model-planted` 17 of 17; each sign-off, pin, document and coverage check fails on its bad cases in CI. Commit `5e1fba8`: a copy of the SDRAM engine whose queue reset leaves the read capture running fails `make sdram-smoke` and `core_reset_read_cut` | `runs/2026-12-22-release-run-cb39661.md`, `runs/2026-12-23-read-cut-reset.md` |
 
 ### Open
 
@@ -199,3 +199,9 @@ out-of-context target and the number of seeds meeting every clock.
 25. No test sends a header of class 3. Its packet is no longer written into the receive buffer
     (design review row P4), but the simulation never showed the out-of-range read that synthesis
     had built, so the fix was found and checked by reading the RTL alone.
+26. The top-level test `core_reset_read_cut` cannot choose the SDRAM cycle that its core reset
+    meets, because the reset goes over the bridge, and about half of its resets meet read data.
+    It repeats until three have, in at most 16 attempts. At a hit rate of one half, fewer than
+    three hits has a chance of 0.2%, and the test then fails its count
+    (`runs/2026-12-23-read-cut-reset.md`). Line coverage was not measured again since the test
+    joined the regression list.
