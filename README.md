@@ -17,8 +17,8 @@ listed in `scripts/checks.txt`, six at a time, prints each as it finishes, and e
 longest checks are `mutation-test` and `flow-pack`, which synthesizes the whole design and packs
 it for the device.
 
-The last local run of `.ci/run` on a clean clone of commit `bb85e6b`, with an empty HOME, ended
-with `27 passed, 0 failed` in 491 s on a machine of 15 cores. On
+The last local run of `.ci/run` on a clean clone of commit `409c50d`, with an empty HOME, ended
+with `27 passed, 0 failed` in 511 s on a machine of 15 cores. On
 another machine of the same kind it took 1,196 s (commit `725f0df`).
 
 ## Documents
